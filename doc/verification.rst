@@ -1,0 +1,66 @@
+Verification plan
+=================
+
+The bit-exact Python model (``model/``) implements every formula of the
+design plan. It writes the bench vectors in ``tests/cases/`` and has its own
+pytest tests. The self-checking testbench (``tb/``) drives the block from
+its ports only, plays the pattern buffer and the monitor receiver, and
+compares what it reads back by packets with the model's vectors.
+
+Loopback model
+--------------
+
+The bench and the model use the same loopback. The pattern buffer stores the
+drive frame, restarting at index 0 on ``drv_first``, and starts playing the
+stored frame from sample 0 a fixed latency after it accepts ``drv_last``.
+The line runs at one sample per cap_clk edge and repeats the frame. The
+monitor receiver returns, on every edge, for each tributary ``t``::
+
+    v = d_t[(j - D) mod 1024] >>> 8
+    x = sat8(v - ((v * v * v) >>> 16))
+
+where ``j`` is the playback index, ``D`` is the loop delay in samples and
+``sat8`` clamps to [-128, 127]. With every valid high the capture of ``AVG``
+frames sums ``AVG`` equal copies, so the aligned capture sum is
+``AVG * x`` and does not depend on where in the frame the capture started.
+
+Vector files
+------------
+
+Each case is a folder of text files, one hexadecimal word per line, written
+by ``model/make_cases.py`` (generated files, not edited by hand).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - lines
+     - content
+   * - ``params.txt``
+     - a few
+     - ``NAME value`` for every register the case sets, and the loop delay
+   * - ``target.hex``
+     - 512
+     - target time pairs, as written to memory space 3
+   * - ``drive0.hex``
+     - 1,024
+     - initial drive frame, as written to space 0
+   * - ``coef.hex``
+     - 2,048
+     - coefficients ``pol * 1024 + bin`` in natural bin order, as written to space 4
+   * - ``twiddle.hex``
+     - 256
+     - quarter-wave table, as written to space 5
+   * - ``aligned1.hex``
+     - 1,024
+     - aligned capture sums of iteration 1, ``{YQ, YI, XQ, XI}`` 16 bits each
+   * - ``driveN.hex``
+     - 1,024
+     - drive frame after iteration N
+
+Bench runs
+----------
+
+The bench has at most twelve runs, under 40 s together, each with a
+watchdog. The runs and the review cases that they cover are listed in the
+design review table.
