@@ -30,7 +30,7 @@ the flow run that covers the case.
      - serious
      - A peak at the window edge, or a delay outside the window, still fed error, transform and update.
      - A peak is accepted only when qualified and at lags 1 to CORR_LAGS-2. Otherwise the update is skipped, the event is counted and the capture is repeated.
-     - ``peaks`` (delay at the last lag and at base + CORR_LAGS + 3)
+     - ``peaks`` (cases edge and outside: delay at the last lag and just past the window)
    * - DR-4
      - serious
      - A lane whose valid stays low held the sequencer in capture for ever.

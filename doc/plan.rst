@@ -55,7 +55,8 @@ Number formats
 
 All values are two's complement. ``>>>`` is an arithmetic shift right, which
 rounds toward minus infinity. ``sat16`` clamps to [-32768, 32767] and
-``sathalf`` to [-16384, 16383].
+``sathalf`` to [-16384, 16383]. ``half_even(v)`` is ``v / 2`` rounded half
+to even, that is ``(v >>> 1) + (v & (v >>> 1) & 1)``.
 
 .. list-table::
    :header-rows: 1
@@ -167,24 +168,31 @@ table ``C[k], S[k]`` (k = 0 .. 255)::
 **Forward stage** ``s`` = 0 .. 9, decimation in frequency, for ``i`` = 0 ..
 511 with ``a = x[i]``, ``b = x[i + 512]`` and ``e = (i >> s) << s``::
 
-    y[2i]     = sat16((a + b) >>> 1)
-    d         = a - b                        (17 bits per part)
-    y[2i + 1] = sat16((d * W^e) >>> 16)      (real and imaginary parts apart)
+    y[2i]     = sat16(half_even(a + b))
+    d         = a - b                                (17 bits per part)
+    y[2i + 1] = sat16((d * W^e + 2^15) >>> 16)       (real and imaginary parts apart)
 
 After ten stages position ``p`` holds bin ``bitrev10(p)``, scaled by 1/1024.
 
 **Weighting** at position ``p``, with the coefficient stored at position
 ``p`` (which is ``H[bitrev10(p)]``)::
 
-    y[p] = sat16((x[p] * H) >>> 14)
+    y[p] = sat16((x[p] * H + 2^13) >>> 14)
 
 **Inverse stage** ``s`` = 0 .. 9, decimation in time (the transpose of the
 forward form), for ``i`` = 0 .. 511 with ``a = x[2i]``, ``b = x[2i + 1]``
 and ``f = (i >> (9 - s)) << (9 - s)``::
 
-    u          = (b * conj(W^f)) >>> 15
+    u          = (b * conj(W^f) + 2^14) >>> 15
     y[i]       = sat16(a + u)
     y[i + 512] = sat16(a - u)
+
+Every shift in the transform rounds to nearest. With plain truncation each
+output carries a mean error of about -0.5 LSB, which the 1/1024 forward
+scaling turns into an offset in every bin, and the unscaled inverse then
+adds into time sample 0 (about 1,800 LSB there, measured on the model). With
+rounding the worst sample error of a forward and inverse pass with unity
+coefficients is about 70 LSB and sample 0 about 31 LSB.
 
 The inverse takes bit-reversed bins and returns natural order, without
 scaling, so the whole transform is the circular convolution of the error
