@@ -318,7 +318,16 @@ Response header:
      - a reserved or unused field is not zero, or a bad command
 
 A refused memory write still consumes its data beat. Only an OK memory read
-is followed by a data beat.
+is followed by a data beat. When several statuses apply, the first of this
+order is returned: BAD_OPCODE, MALFORMED for a header field, BAD_ADDRESS,
+MALFORMED for unused data bits or a bad command, BUSY. A write to a
+read-only register therefore gets BAD_ADDRESS whether the engine runs or
+not.
+
+Requests are taken one at a time. A request needs at least 5 core cycles
+from its header beat to its response, a memory read 4 more and a target or
+coefficient write 5 more. While a response waits on ``cfg_out_ready``, no
+further request is taken.
 
 Commands (COMMAND, bits 2:0 of the data field):
 
@@ -494,7 +503,7 @@ Parameters can be written only while the engine is idle.
      - CORR[k]
      - RO
      - 0
-     - ``C[k]`` of the last pass, ``k < CORR_LAGS``
+     - ``C[k]`` of the last pass, ``k < CORR_LAGS`` (while a pass runs, the sum in progress)
 
 STATUS bits:
 
@@ -535,7 +544,10 @@ STATUS bits:
      - PHASE
      - 0 idle, 1 drive, 2 settle, 3 capture, 4 acquire, 5 correlate, 6 error, 7 forward, 8 weight, 9 inverse, 10 update
 
-Bits 11:1 are cleared at START. The counters are cleared at START.
+Bits 11:1 are cleared at START. The counters are cleared at START. The
+capture starts exactly ``SETTLE + 2`` core cycles after the cycle in which
+the ``drv_last`` beat moves, and the timeout counts core cycles from that
+start.
 
 Where requests meet
 -------------------
@@ -551,6 +563,12 @@ Where requests meet
   counter that changes in that same cycle is read before the change.
 - STOP and the end of a pass in the same cycle: the pass's result is kept
   (an update in progress always completes), and the engine then goes idle.
+  An update that completes after STOP still counts in ITER_DONE. STOP during
+  the final drive pass ends the run with STOPPED, not DONE. STOP in the cycle
+  of a capture failure ends the run with STOPPED, and the failure is still
+  counted.
+- Acquire passes do not change PEAK or PEAK_VALUE. PEAK and PEAK_VALUE
+  keep their values across START until the first correlation pass.
 - A cap_clk reset and the end of a capture in the same cycle: the capture
   is taken as aborted.
 

@@ -1,0 +1,16 @@
+// Clock gate built on the kit's integrated clock gating cell.
+module dpd_clock_gate (
+  input  logic clk_in,
+  input  logic enable,
+  input  logic test_enable,
+  output logic clk_out
+);
+
+  ICGx1_ASAP7_75t_R gate (
+    .CLK  (clk_in),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (clk_out)
+  );
+
+endmodule

@@ -1,0 +1,26 @@
+// Simulation model of the fakeram7_256x32 SRAM macro.
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [31:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [31:0] memory [256];
+
+  // The kit model merges a write into the old word, so a write here
+  // replaces it. A cycle without access leaves the output unknown, as the
+  // real macro does.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
