@@ -20,26 +20,81 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "cap_clk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "cap_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cap_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cap_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "seymouria_dpd_tb",
-    "files": ["tb/seymouria_dpd_tb.sv"],
+    "files": [
+      "tb/dpd_tb_pkg.sv",
+      "tb/seymouria_dpd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=packets +seed=1",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=lanes +seed=1",
+      "+test=lanes +seed=2",
+      "+test=peaks +seed=1",
+      "+test=peaks +seed=2",
+      "+test=fullscale",
+      "+test=resets +seed=3"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/dpd_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_iteration_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_iteration_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

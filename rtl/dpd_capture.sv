@@ -139,11 +139,13 @@ module dpd_capture (
   // CAPTURE CONTROL
   typedef enum logic [1:0] {
     IDLE,
+    CLEAR,
     RUN,
     FINISH
   } state_t;
 
   state_t     state;
+  logic [1:0] clear_count;
   logic       popped_last;
   logic       second_half;
   logic [7:0] word_address;
@@ -155,6 +157,10 @@ module dpd_capture (
   logic       write_cycle;
   logic       write_last;
 
+  // The read side runs on the gated unit clock, which stops while the write
+  // side may still push the pairs that follow a capture. CLEAR gives the
+  // write pointer synchronizers two edges to catch up and drains those pairs
+  // before the start level rises.
   assign flush = state != RUN;
   assign pop = state == RUN && !popped_last && empty == '0 && !cap_reset_seen;
 
@@ -175,7 +181,13 @@ module dpd_capture (
       done <= 1'b0;
       case (state)
         IDLE:
-          if (start) begin
+          if (start)
+            state <= CLEAR;
+        CLEAR:
+          if (cap_reset_seen) begin
+            state <= IDLE;
+            done  <= 1'b1;
+          end else if (clear_count == 2'd2 && empty == 4'hf) begin
             state         <= RUN;
             capture_level <= 1'b1;
           end
@@ -204,6 +216,13 @@ module dpd_capture (
       result <= popped_fault == 4'hf ? 3'b001 : 3'b010;
     else if (write_cycle && write_last)
       result <= 3'b000;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || state != CLEAR)
+      clear_count <= '0;
+    else if (clear_count != 2'd2)
+      clear_count <= clear_count + 2'd1;
   end
 
   // SAMPLE COUNTERS

@@ -26,14 +26,6 @@ module dpd_capture_fifo (
     return binary ^ (binary >> 1);
   endfunction
 
-  function automatic logic [3:0] to_binary(logic [3:0] gray);
-    logic [3:0] binary;
-    binary[3] = gray[3];
-    for (int i = 2; i >= 0; i--)
-      binary[i] = binary[i+1] ^ gray[i];
-    return binary;
-  endfunction
-
   // POINTER SYNCHRONIZERS
   for (genvar i = 0; i < 4; i++) begin : gen_pointer_sync
     dpd_sync read_pointer_sync (
@@ -71,19 +63,20 @@ module dpd_capture_fifo (
   end
 
   // READ SIDE
-  // A flush moves the read pointer to the synchronized write pointer, which
-  // drops every entry that is visible to the reader.
+  // A flush drops the visible entries one per cycle instead of loading the
+  // write pointer, so the read pointer never changes more than one Gray bit
+  // at a time on its way into write_clk.
+  logic read_enable;
+
   assign empty = read_gray == write_gray_synced;
   assign read_data = entry[read_binary[2:0]];
+  assign read_enable = (pop || flush) && !empty;
 
   always_ff @(posedge read_clk) begin
     if (read_rst) begin
       read_binary <= '0;
       read_gray   <= '0;
-    end else if (flush) begin
-      read_binary <= to_binary(write_gray_synced);
-      read_gray   <= write_gray_synced;
-    end else if (pop && !empty) begin
+    end else if (read_enable) begin
       read_binary <= read_binary + 4'd1;
       read_gray   <= to_gray(read_binary + 4'd1);
     end

@@ -18,25 +18,27 @@ module dpd_drive (
   input  logic         drv_ready
 );
 
-  // A read returns to the buffer six cycles after its credit is taken, so
-  // eight entries keep one beat per cycle moving while drv_ready is high.
-  localparam int DEPTH = 8;
+  // The read data registers of the four macro wrappers are the only buffer,
+  // because each holds its word until the next read of that macro. At most
+  // four reads run ahead of the output register, and a read credit is given
+  // back in the cycle its beat is loaded, so that one beat per cycle moves
+  // while drv_ready is high.
 
   // READ REQUESTS
 
   logic        running;
   logic [10:0] read_count;
-  logic [3:0]  space;           // free buffer entries, counting reads in flight
+  logic [2:0]  space;           // reads that may still be requested
   logic        fetch_launch;
   logic        load;
   logic [7:0]  read_address;
 
-  assign fetch_launch = running && !read_count[10] && space != 4'd0;
+  assign fetch_launch = running && !read_count[10] && (space != 3'd0 || load);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_count   <= '0;
-      space        <= 4'(DEPTH);
+      space        <= 3'd4;
       drvm_ce      <= '0;
       read_address <= '0;
     end else begin
@@ -44,7 +46,7 @@ module dpd_drive (
         read_count <= '0;
       else if (fetch_launch)
         read_count <= read_count + 11'd1;
-      space <= space + 4'(load) - 4'(fetch_launch);
+      space <= space + 3'(load) - 3'(fetch_launch);
       for (int i = 0; i < 4; i++)
         drvm_ce[i] <= fetch_launch && read_count[1:0] == 2'(i);
       read_address <= fetch_launch ? read_count[9:2] : '0;
@@ -55,63 +57,38 @@ module dpd_drive (
   assign drvm_addr  = {4{read_address}};
   assign drvm_wdata = '0;
 
-  // READ DATA BUFFER
+  // READ DATA
 
-  logic        fetch_valid [4];
-  logic [1:0]  fetch_macro [4];
-  logic [63:0] buffer [DEPTH];
-  logic [3:0]  write_pointer;
-  logic [3:0]  read_pointer;
-  logic        buffer_empty;
+  logic [3:0] fetch_valid;
+  logic [2:0] waiting;          // words held in the wrappers, not yet loaded
+  logic       word_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int k = 0; k < 4; k++)
-        fetch_valid[k] <= 1'b0;
+      fetch_valid <= '0;
+      waiting     <= '0;
     end else begin
-      fetch_valid[0] <= fetch_launch;
-      for (int k = 1; k < 4; k++)
-        fetch_valid[k] <= fetch_valid[k-1];
+      fetch_valid <= {fetch_valid[2:0], fetch_launch};
+      waiting     <= waiting + 3'(fetch_valid[3]) - 3'(load);
     end
   end
 
-  // macro of each read in flight
-  always_ff @(posedge clk) begin
-    fetch_macro[0] <= read_count[1:0];
-    for (int k = 1; k < 4; k++)
-      fetch_macro[k] <= fetch_macro[k-1];
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_pointer <= '0;
-    end else if (fetch_valid[3]) begin
-      write_pointer <= write_pointer + 4'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fetch_valid[3])
-      buffer[write_pointer[2:0]] <= drvm_rdata[64*fetch_macro[3] +: 64];
-  end
-
-  assign buffer_empty = write_pointer == read_pointer;
+  assign word_ready = waiting != 3'd0 || fetch_valid[3];
 
   // OUTPUT REGISTERS
 
   logic [9:0] beat;               // next beat to load
 
-  assign load = !buffer_empty && (!drv_valid || drv_ready);
+  assign load = word_ready && (!drv_valid || drv_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      running      <= 1'b0;
-      done         <= 1'b0;
-      read_pointer <= '0;
-      beat         <= '0;
-      drv_valid    <= 1'b0;
-      drv_first    <= 1'b0;
-      drv_last     <= 1'b0;
+      running   <= 1'b0;
+      done      <= 1'b0;
+      beat      <= '0;
+      drv_valid <= 1'b0;
+      drv_first <= 1'b0;
+      drv_last  <= 1'b0;
     end else begin
       done <= 1'b0;
       if (start && !running) begin
@@ -122,11 +99,10 @@ module dpd_drive (
         done    <= 1'b1;
       end
       if (load) begin
-        read_pointer <= read_pointer + 4'd1;
-        beat         <= beat + 10'd1;
-        drv_valid    <= 1'b1;
-        drv_first    <= beat == 10'd0;
-        drv_last     <= beat == 10'd1023;
+        beat      <= beat + 10'd1;
+        drv_valid <= 1'b1;
+        drv_first <= beat == 10'd0;
+        drv_last  <= beat == 10'd1023;
       end else if (drv_ready) begin
         drv_valid <= 1'b0;
         drv_first <= 1'b0;
@@ -139,7 +115,7 @@ module dpd_drive (
     if (rst)
       drv_data <= '0;
     else if (load)
-      drv_data <= buffer[read_pointer[2:0]];
+      drv_data <= drvm_rdata[64*beat[1:0] +: 64];
   end
 
 endmodule

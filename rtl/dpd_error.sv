@@ -28,11 +28,52 @@ module dpd_error (
 );
 
   localparam int READ_DELAY = 4;           // counter stage to read data
+  localparam int SUM_BITS   = 11;          // significant bits of a capture sum
+
+  // Radix-4 Booth rows of sample * factor, reduced to a sum and a carry
+  // word by carry-save adders that take the rows three at a time. Each
+  // negative row gets its +1 in the empty low bits of the next row.
+  function automatic logic [55:0] norm_product(input logic [SUM_BITS-1:0] sample, input logic [15:0] factor);
+    logic [18:0] digits;
+    logic [27:0] multiple;
+    logic [27:0] row [23];
+    logic [27:0] pending;
+    logic        negative;
+    digits = {2'b0, factor, 1'b0};
+    pending = '0;
+    for (int i = 0; i < 9; i++) begin
+      negative = digits[2*i+2];
+      case (digits[2*i +: 3])
+        3'b001, 3'b010, 3'b101, 3'b110: multiple = 28'($signed(sample));
+        3'b011, 3'b100:                 multiple = 28'($signed(sample)) <<< 1;
+        default:                        multiple = '0;
+      endcase
+      row[i] = ((negative ? ~multiple : multiple) << (2 * i)) | pending;
+      pending = 28'(negative) << (2 * i);
+    end
+    for (int k = 0; k < 7; k++) begin
+      row[9+2*k]  = row[3*k] ^ row[3*k+1] ^ row[3*k+2];
+      row[10+2*k] = ((row[3*k] & row[3*k+1]) | (row[3*k] & row[3*k+2]) | (row[3*k+1] & row[3*k+2])) << 1;
+    end
+    return {row[22], row[21]};
+  endfunction
+
+  function automatic logic [15:0] saturate(input logic signed [27:0] value);
+    if (value > 28'sd16383)
+      return 16'h3fff;
+    else if (value < -28'sd16384)
+      return 16'hc000;
+    else
+      return value[15:0];
+  endfunction
 
   logic        running;
   logic        streaming;
+  logic [10:0] step;                       // pair, polarization, time LSB
   logic [9:0]  time_index;
+  logic        polarization;
   logic [9:0]  capture_index;
+  logic [9:0]  base;
   logic [1:0]  shift;
   logic [15:0] gain;
   logic        write_last;
@@ -49,7 +90,7 @@ module dpd_error (
         running   <= 1'b1;
         streaming <= 1'b1;
       end else begin
-        if (streaming && time_index == 10'd1023)
+        if (streaming && step == 11'd2047)
           streaming <= 1'b0;
         if (write_last)
           running <= 1'b0;
@@ -57,39 +98,46 @@ module dpd_error (
     end
   end
 
-  // STREAM COUNTERS
+  // STEP COUNTER
+  // One polarization of one time index is taken per cycle. Both times of a
+  // pair are taken for X before Y, so that each error word is complete in
+  // the second cycle of its polarization.
   always_ff @(posedge clk) begin
     if (!running) begin
-      time_index    <= '0;
-      capture_index <= offset;
-      shift         <= avg_log2;
-      gain          <= norm;
+      step  <= '0;
+      base  <= offset;
+      shift <= avg_log2;
+      gain  <= norm;
     end else if (streaming) begin
-      time_index    <= time_index + 10'd1;
-      capture_index <= capture_index + 10'd1;
+      step <= step + 11'd1;
     end
   end
 
+  assign time_index    = {step[10:2], step[0]};
+  assign polarization  = step[1];
+  assign capture_index = time_index + base;
+
   // READ REQUESTS
+  // The two capture macros of a polarization are read on their own, because
+  // the other pair must still hold the word of an earlier time.
   logic capture_read;
   logic target_read;
 
   assign capture_read = streaming && (time_index == '0 || capture_index[1:0] == 2'd0);
-  assign target_read = streaming && time_index[1:0] == 2'd0;
+  assign target_read = streaming && step[2:0] == 3'd0;
 
   always_ff @(posedge clk) begin
     if (rst || abort) begin
-      capm_ce <= '0;
-      tgtm_ce <= 1'b0;
+      capm_ce   <= '0;
+      capm_addr <= '0;
+      tgtm_ce   <= 1'b0;
+      tgtm_addr <= '0;
     end else begin
-      capm_ce <= {4{capture_read}};
-      tgtm_ce <= target_read;
+      capm_ce   <= {{2{capture_read && polarization}}, {2{capture_read && !polarization}}};
+      capm_addr <= capture_read ? {4{capture_index[9:2]}} : '0;
+      tgtm_ce   <= target_read;
+      tgtm_addr <= target_read ? time_index[9:2] : '0;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    capm_addr <= capture_read ? {4{capture_index[9:2]}} : '0;
-    tgtm_addr <= target_read ? time_index[9:2] : '0;
   end
 
   assign capm_we = '0;
@@ -99,6 +147,7 @@ module dpd_error (
 
   // READ PIPELINE
   logic [READ_DELAY-1:0] fetch_valid;
+  logic                  fetch_polarization [READ_DELAY];
   logic [1:0]            fetch_capture_sample [READ_DELAY];
   logic [1:0]            fetch_target_time [READ_DELAY];
 
@@ -110,160 +159,112 @@ module dpd_error (
   end
 
   always_ff @(posedge clk) begin
+    fetch_polarization[0]   <= polarization;
     fetch_capture_sample[0] <= capture_index[1:0];
     fetch_target_time[0]    <= time_index[1:0];
     for (int i = 1; i < READ_DELAY; i++) begin
+      fetch_polarization[i]   <= fetch_polarization[i-1];
       fetch_capture_sample[i] <= fetch_capture_sample[i-1];
       fetch_target_time[i]    <= fetch_target_time[i-1];
     end
   end
 
   // SAMPLE SELECT
-  logic [15:0] capture_sum [4];
-  logic [7:0]  target_sample [4];
-  logic        select_valid;
+  // Only the low bits of a capture sum are kept, since a sum of at most
+  // eight 8-bit samples never needs more.
+  logic                select_polarization;
+  logic [SUM_BITS-1:0] capture_sum [2];    // I, Q
+  logic [7:0]          target_sample [2];
+  logic                select_valid;
+
+  assign select_polarization = fetch_polarization[READ_DELAY-1];
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      capture_sum[lane]   <= capm_rdata[64*lane + 16*fetch_capture_sample[READ_DELAY-1] +: 16];
-      target_sample[lane] <= tgtm_rdata[32*fetch_target_time[READ_DELAY-1] + 8*lane +: 8];
-    end
-  end
-
-  // PARTIAL PRODUCTS
-  // The 16 x 16 normalization is split by bytes of the gain, one cycle for
-  // the two partial products and one for their sum.
-  logic signed [24:0] partial_low [4];
-  logic signed [24:0] partial_high [4];
-  logic [7:0]         partial_target [4];
-  logic               partial_valid;
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      partial_low[lane]    <= $signed(capture_sum[lane]) * $signed({1'b0, gain[7:0]});
-      partial_high[lane]   <= $signed(capture_sum[lane]) * $signed({1'b0, gain[15:8]});
-      partial_target[lane] <= target_sample[lane];
+    for (int part = 0; part < 2; part++) begin
+      capture_sum[part]   <= capm_rdata[64*(2*select_polarization + part) + 16*fetch_capture_sample[READ_DELAY-1] +: SUM_BITS];
+      target_sample[part] <= tgtm_rdata[32*fetch_target_time[READ_DELAY-1] + 8*(2*select_polarization + part) +: 8];
     end
   end
 
   // PRODUCT
-  logic signed [32:0] product [4];
-  logic [7:0]         product_target [4];
+  // The product is left as a sum and a carry word for the next stage. The
+  // target is scaled by 2^(8 + shift) and given shift low ones, so that the
+  // whole product can be subtracted before the shift and still round toward
+  // minus infinity, as (t << 8) - (product >>> shift) does.
+  logic [27:0]        product_sum [2];
+  logic [27:0]        product_carry [2];
+  logic signed [19:0] target_term [2];
   logic               product_valid;
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      product[lane]        <= (33'(partial_high[lane]) <<< 8) + 33'(partial_low[lane]);
-      product_target[lane] <= partial_target[lane];
+    for (int part = 0; part < 2; part++) begin
+      {product_carry[part], product_sum[part]} <= norm_product(capture_sum[part], gain);
+      target_term[part] <= ((20'($signed(target_sample[part])) <<< 8) <<< shift) | ((20'd1 << shift) - 20'd1);
     end
   end
 
   // DIFFERENCE
-  logic signed [33:0] difference [4];
+  logic signed [27:0] difference [2];
   logic               difference_valid;
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++)
-      difference[lane] <= (34'($signed(product_target[lane])) <<< 8) - 34'(product[lane] >>> shift);
-  end
-
-  // SATURATION
-  logic [15:0] error_sample [4];
-  logic        error_valid;
-  logic [9:0]  error_index;
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (difference[lane] > 34'sd16383)
-        error_sample[lane] <= 16'sd16383;
-      else if (difference[lane] < -34'sd16384)
-        error_sample[lane] <= -16'sd16384;
-      else
-        error_sample[lane] <= difference[lane][15:0];
-    end
+    for (int part = 0; part < 2; part++)
+      difference[part] <= 28'(target_term[part]) - product_sum[part] - product_carry[part];
   end
 
   always_ff @(posedge clk) begin
     if (rst || abort) begin
       select_valid     <= 1'b0;
-      partial_valid    <= 1'b0;
       product_valid    <= 1'b0;
       difference_valid <= 1'b0;
-      error_valid      <= 1'b0;
     end else begin
       select_valid     <= fetch_valid[READ_DELAY-1];
-      partial_valid    <= select_valid;
-      product_valid    <= partial_valid;
+      product_valid    <= select_valid;
       difference_valid <= product_valid;
-      error_valid      <= difference_valid;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!running)
-      error_index <= '0;
-    else if (error_valid)
-      error_index <= error_index + 10'd1;
   end
 
   // ERROR WRITES
-  // A word holds times 2p and 2p + 1 of one polarization. The X and Y words
-  // of one pair lie in the same macro, so they are written in consecutive
-  // cycles, and the next pair completes two cycles later.
-  logic [31:0] even_x;
-  logic [31:0] even_y;
-  logic [63:0] pending_y;
-  logic        pending_valid;
-  logic        pending_last;
+  // A word holds times 2p and 2p + 1 of one polarization. The low half waits
+  // in the write data register while the port is idle, and the high half
+  // completes the word. The X and Y words of a pair lie in the same macro and
+  // are written two cycles apart.
+  logic [10:0] error_step;
   logic [8:0]  pair;
-  logic [1:0]  write_macro;
-  logic [6:0]  write_row;
   logic [3:0]  write_enable;
   logic [7:0]  write_address;
   logic [63:0] write_word;
+  logic [31:0] error_pair;                 // Q, I
 
-  assign pair = error_index[9:1];
-
-  always_ff @(posedge clk) begin
-    if (error_valid && !error_index[0]) begin
-      even_x <= {error_sample[1], error_sample[0]};
-      even_y <= {error_sample[3], error_sample[2]};
-    end
-  end
+  assign pair = error_step[10:2];
+  assign error_pair = {saturate(difference[1] >>> shift), saturate(difference[0] >>> shift)};
 
   always_ff @(posedge clk) begin
-    if (error_valid && error_index[0]) begin
-      pending_y   <= {error_sample[3], error_sample[2], even_y};
-      write_macro <= {pair[8], pair[0]};
-      write_row   <= pair[7:1];
-    end
+    if (!running)
+      error_step <= '0;
+    else if (difference_valid)
+      error_step <= error_step + 11'd1;
   end
 
   always_ff @(posedge clk) begin
     if (rst || abort || !running) begin
-      pending_valid <= 1'b0;
-      pending_last  <= 1'b0;
       write_enable  <= '0;
       write_address <= '0;
       write_word    <= '0;
       write_last    <= 1'b0;
-    end else if (error_valid && error_index[0]) begin
-      pending_valid <= 1'b1;
-      pending_last  <= pair == 9'd511;
-      write_enable  <= 4'(1 << {pair[8], pair[0]});
-      write_address <= {1'b0, pair[7:1]};
-      write_word    <= {error_sample[1], error_sample[0], even_x};
-      write_last    <= 1'b0;
-    end else if (pending_valid) begin
-      pending_valid <= 1'b0;
-      write_enable  <= 4'(1 << write_macro);
-      write_address <= {1'b1, write_row};
-      write_word    <= pending_y;
-      write_last    <= pending_last;
+    end else if (difference_valid && !error_step[0]) begin
+      write_enable     <= '0;
+      write_address    <= '0;
+      write_word[31:0] <= error_pair;
+      write_last       <= 1'b0;
+    end else if (difference_valid) begin
+      write_enable      <= 4'(1 << {pair[8], pair[0]});
+      write_address     <= {error_step[1], pair[7:1]};
+      write_word[63:32] <= error_pair;
+      write_last        <= error_step == 11'd2047;
     end else begin
       write_enable  <= '0;
       write_address <= '0;
-      write_word    <= '0;
       write_last    <= 1'b0;
     end
   end

@@ -7,11 +7,20 @@ module dpd_sync #(
   output logic q
 );
 
-  logic [STAGES-1:0] chain;
+  // Kit flops chained QN to D, so that no inverter sits between the stages
+  // and each stage feeds only the next one. An even count restores polarity.
+  logic [STAGES:0] level;
 
-  always_ff @(posedge clk)
-    chain <= {chain[STAGES-2:0], d};
+  assign level[0] = d;
 
-  assign q = chain[STAGES-1];
+  for (genvar stage = 0; stage < STAGES; stage++) begin : stage_flop
+    DFFHQNx1_ASAP7_75t_L flop (
+      .CLK (clk),
+      .D   (level[stage]),
+      .QN  (level[stage+1])
+    );
+  end
+
+  assign q = (STAGES % 2 == 0) ? level[STAGES] : ~level[STAGES];
 
 endmodule

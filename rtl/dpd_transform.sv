@@ -26,9 +26,10 @@ module dpd_transform (
   input  logic [255:0] coefm_rdata
 );
 
-  // A stage waits this many cycles after its last read, so that the next
-  // stage reads the other bank only after every write has reached it.
-  localparam int LATENCY = 10;
+  // Slots from read request to write request. A stage ends one cycle later
+  // than its last write needs, so that the pass lengths stay at 5,734 cycles
+  // (forward and inverse) and 1,036 (weighting).
+  localparam int LATENCY = 9;
 
   function automatic logic [15:0] saturate(input logic signed [21:0] value);
     if (value > 22'sd32767)
@@ -66,7 +67,7 @@ module dpd_transform (
     twiddle_mask = 9'h1ff << (mode_forward ? stage : 4'd9 - stage);
     last_read    = wide ? 11'd1023 : 11'd511;
     last_stage   = mode_weight || stage == 4'd9;
-    stage_end    = count == last_read + 11'(LATENCY);
+    stage_end    = count == last_read + 11'(LATENCY + 1);
   end
 
   always_ff @(posedge clk) begin
@@ -215,133 +216,179 @@ module dpd_transform (
 
   // Forward twiddle W = (C, -S) below e = 256 and (-S, -C) above. The
   // inverse uses conj(W), so only the sign of the imaginary part differs.
-  logic signed [16:0] data_re   [2];
-  logic signed [16:0] data_im   [2];
-  logic signed [16:0] factor_re [2];
-  logic signed [16:0] factor_im [2];
-  logic        [33:0] bypass    [2];
+  // Each complex product takes three multipliers:
+  //   k1 = Wr (dr + di), k2 = dr (Wi - Wr), k3 = di (Wr + Wi)
+  //   re = k1 - k3, im = k1 + k2
+  // and the sign of Wr is applied in the partial products of k1.
+  logic signed [16:0] data_re     [2];
+  logic signed [16:0] data_im     [2];
+  logic signed [17:0] data_sum    [2];
+  logic signed [15:0] factor      [2];   // Wr before its sign
+  logic signed [17:0] factor_sum  [2];   // Wr + Wi
+  logic signed [17:0] factor_diff [2];   // Wi - Wr
+  logic               factor_negate;
+  logic        [31:0] bypass      [2];
 
-  logic signed [15:0] a_re [2];
-  logic signed [15:0] a_im [2];
-  logic signed [15:0] b_re [2];
-  logic signed [15:0] b_im [2];
-  logic signed [16:0] sum_re [2];
-  logic signed [16:0] sum_im [2];
+  logic        [31:0] upper       [2];
+  logic        [31:0] lower       [2];
+  logic signed [15:0] upper_re    [2];
+  logic signed [15:0] upper_im    [2];
+  logic signed [15:0] lower_re    [2];
+  logic signed [15:0] lower_im    [2];
+  logic signed [17:0] twiddle_re  [2];
+  logic signed [17:0] twiddle_im  [2];
+  logic signed [16:0] total_re    [2];
+  logic signed [16:0] total_im    [2];
+  logic               round_re    [2];
+  logic               round_im    [2];
 
-  // butterfly inputs
+  // butterfly inputs, d = upper - lower
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       if (mode_forward) begin
-        {a_im[k], a_re[k]} = first_word[32*k +: 32];
-        {b_im[k], b_re[k]} = second_word[32*k +: 32];
-      end else if (k == 0) begin
-        {b_im[k], b_re[k], a_im[k], a_re[k]} = first_word;
+        upper[k] = first_word[32*k +: 32];
+        lower[k] = second_word[32*k +: 32];
+      end else if (mode_inverse) begin
+        upper[k] = k == 0 ? first_word[63:32] : second_word[63:32];
+        lower[k] = '0;
       end else begin
-        {b_im[k], b_re[k], a_im[k], a_re[k]} = second_word;
+        upper[k] = first_word[32*k +: 32];
+        lower[k] = '0;
       end
-      sum_re[k] = 17'(a_re[k]) + 17'(b_re[k]);
-      sum_im[k] = 17'(a_im[k]) + 17'(b_im[k]);
+      {upper_im[k], upper_re[k]} = upper[k];
+      {lower_im[k], lower_re[k]} = lower[k];
+
+      // Ones' complement here, and the two carries added below.
+      twiddle_re[k] = 18'($signed(operand_a[k])) ^ {18{negate_a}};
+      twiddle_im[k] = 18'($signed(operand_b[k])) ^ {18{mode_forward}};
+
+      // half the butterfly sum, rounded half to even through the carry in
+      round_re[k] = first_word[32*k+1] ^ second_word[32*k+1] ^ (first_word[32*k] & second_word[32*k]);
+      round_im[k] = first_word[32*k+17] ^ second_word[32*k+17] ^ (first_word[32*k+16] & second_word[32*k+16]);
+      total_re[k] = 17'($signed(first_word[32*k +: 16])) + 17'($signed(second_word[32*k +: 16])) + 17'(round_re[k]);
+      total_im[k] = 17'($signed(first_word[32*k+16 +: 16])) + 17'($signed(second_word[32*k+16 +: 16])) + 17'(round_im[k]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      if (mode_forward) begin
-        data_re[k] <= 17'(a_re[k]) - 17'(b_re[k]);
-        data_im[k] <= 17'(a_im[k]) - 17'(b_im[k]);
-        bypass[k]  <= {sum_im[k], sum_re[k]};
-      end else if (mode_inverse) begin
-        data_re[k] <= 17'(b_re[k]);
-        data_im[k] <= 17'(b_im[k]);
-        bypass[k]  <= {17'(a_im[k]), 17'(a_re[k])};
-      end else begin
-        data_re[k] <= 17'($signed(first_word[32*k +: 16]));
-        data_im[k] <= 17'($signed(first_word[32*k+16 +: 16]));
-        bypass[k]  <= '0;
-      end
-      factor_re[k] <= negate_a ? -17'($signed(operand_a[k])) : 17'($signed(operand_a[k]));
-      factor_im[k] <= mode_forward ? -17'($signed(operand_b[k])) : 17'($signed(operand_b[k]));
+      data_re[k]     <= 17'(upper_re[k]) - 17'(lower_re[k]);
+      data_im[k]     <= 17'(upper_im[k]) - 17'(lower_im[k]);
+      data_sum[k]    <= 18'(upper_re[k]) + 18'(upper_im[k]) - 18'(lower_re[k]) - 18'(lower_im[k]);
+      factor[k]      <= operand_a[k];
+      factor_sum[k]  <= twiddle_re[k] + twiddle_im[k] + 18'(negate_a) + 18'(mode_forward);
+      factor_diff[k] <= twiddle_im[k] - twiddle_re[k] + 18'(mode_forward) - 18'(negate_a);
+      if (mode_forward)
+        bypass[k] <= {total_im[k][16:1], total_re[k][16:1]};
+      else if (mode_inverse)
+        bypass[k] <= k == 0 ? first_word[31:0] : second_word[31:0];
+      else
+        bypass[k] <= '0;
     end
+    factor_negate <= negate_a;
   end
 
   // MULTIPLY, PARTIAL PRODUCTS
 
-  // Each 17x17 product is split at the factor's low byte, and the halves
-  // are added in the next cycle, so that no stage holds a whole multiplier.
-  logic signed [25:0] partial_high [2][4];   // re*re, im*im, re*im, im*re
-  logic signed [25:0] partial_low  [2][4];
-  logic        [31:0] bypass_partial [2];
+  // Radix-4 Booth rows of one product, reduced modulo 2^34 to a sum and a
+  // carry word. Each row keeps its sign bit inverted, and the constant that
+  // this leaves is folded into the last row, together with the rounding
+  // half of the final shift. The product is registered in this carry-save
+  // form and resolved only in the complex sum, so that no multiplier needs
+  // a carry-propagate adder of its own.
+  function automatic logic [67:0] carry_save(input logic [33:0] x, input logic [33:0] y, input logic [33:0] z);
+    return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
+  endfunction
 
-  logic signed [16:0] multiplicand [2][4];
-  logic signed [16:0] multiplier   [2][4];
+  function automatic logic [67:0] booth_product(
+    input logic signed [16:0] multiplicand,
+    input logic               negate,
+    input logic signed [17:0] multiplier,
+    input logic        [33:0] offset
+  );
+    logic [18:0] window;
+    logic [2:0]  digit;
+    logic        one;
+    logic        two;
+    logic [8:0]  minus;
+    logic [17:0] selected;
+    logic [17:0] row_bits;
+    logic [33:0] bias;
+    logic [33:0] row    [10];
+    logic [33:0] first  [7];
+    logic [33:0] second [5];
+    logic [33:0] third  [4];
+    logic [33:0] fourth [3];
 
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      multiplicand[k][0] = data_re[k];
-      multiplier[k][0]   = factor_re[k];
-      multiplicand[k][1] = data_im[k];
-      multiplier[k][1]   = factor_im[k];
-      multiplicand[k][2] = data_re[k];
-      multiplier[k][2]   = factor_im[k];
-      multiplicand[k][3] = data_im[k];
-      multiplier[k][3]   = factor_re[k];
+    window = {multiplier, 1'b0};
+    bias   = offset;
+    for (int j = 0; j < 9; j++) begin
+      digit    = window[2*j +: 3];
+      one      = digit[1] ^ digit[0];
+      two      = (digit[2] & ~digit[1] & ~digit[0]) | (~digit[2] & digit[1] & digit[0]);
+      minus[j] = digit[2] ^ negate;
+      selected = ({18{one}} & 18'(multiplicand)) | ({18{two}} & {multiplicand, 1'b0});
+      row_bits = selected ^ {18{minus[j]}};
+      row[j]   = 34'({~row_bits[17], row_bits[16:0]}) << (2 * j);
+      if (j > 0)
+        row[j][2*j-2] = minus[j-1];
+      bias = bias - (34'd1 << (2 * j + 17));
     end
-  end
+    row[9] = bias | (34'(minus[8]) << 16);
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      for (int p = 0; p < 4; p++) begin
-        partial_high[k][p] <= multiplicand[k][p] * $signed(multiplier[k][p][16:8]);
-        partial_low[k][p]  <= multiplicand[k][p] * $signed({1'b0, multiplier[k][p][7:0]});
-      end
-    end
-  end
+    // three-to-two reduction, ten rows to two
+    {first[1], first[0]}   = carry_save(row[0], row[1], row[2]);
+    {first[3], first[2]}   = carry_save(row[3], row[4], row[5]);
+    {first[5], first[4]}   = carry_save(row[6], row[7], row[8]);
+    first[6]               = row[9];
+    {second[1], second[0]} = carry_save(first[0], first[1], first[2]);
+    {second[3], second[2]} = carry_save(first[3], first[4], first[5]);
+    second[4]              = first[6];
+    {third[1], third[0]}   = carry_save(second[0], second[1], second[2]);
+    third[2]               = second[3];
+    third[3]               = second[4];
+    {fourth[1], fourth[0]} = carry_save(third[0], third[1], third[2]);
+    fourth[2]              = third[3];
+    return carry_save(fourth[0], fourth[1], fourth[2]);
+  endfunction
 
-  // half the butterfly sum, rounded half to even
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (mode_forward) begin
-        bypass_partial[k] <= {bypass[k][33:18] + 16'(bypass[k][17] & bypass[k][18]),
-                              bypass[k][16:1] + 16'(bypass[k][0] & bypass[k][1])};
-      end else begin
-        bypass_partial[k] <= {bypass[k][32:17], bypass[k][15:0]};
-      end
-    end
-  end
-
-  // MULTIPLY, FULL PRODUCTS
-
-  // The rounding half of the final shift is added to the first product of
-  // each sum, where the adder has the most slack.
-  logic signed [33:0] product [2][4];
-  logic        [31:0] bypass_product [2];
-  logic        [33:0] round_half;
+  logic [33:0] round_half;
+  logic [33:0] product_sum   [2][3];   // k1, k2, k3
+  logic [33:0] product_carry [2][3];
+  logic [31:0] bypass_partial [2];
 
   assign round_half = mode_forward ? 34'd1 << 15 : mode_inverse ? 34'd1 << 14 : 34'd1 << 13;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      for (int p = 0; p < 4; p++) begin
-        if (p == 0 || p == 2)
-          product[k][p] <= {partial_high[k][p], 8'd0} + 34'(partial_low[k][p]) + round_half;
-        else
-          product[k][p] <= {partial_high[k][p], 8'd0} + 34'(partial_low[k][p]);
-      end
-      bypass_product[k] <= bypass_partial[k];
+      {product_carry[k][0], product_sum[k][0]} <= booth_product(17'(factor[k]), factor_negate, data_sum[k], round_half);
+      {product_carry[k][1], product_sum[k][1]} <= booth_product(data_re[k], 1'b0, factor_diff[k], '0);
+      {product_carry[k][2], product_sum[k][2]} <= booth_product(data_im[k], 1'b0, factor_sum[k], '0);
+      bypass_partial[k] <= bypass[k];
     end
   end
 
   // COMPLEX SUM
 
-  logic signed [34:0] complex_re [2];
-  logic signed [34:0] complex_im [2];
+  // Only the bits from the weighting shift up are kept.
+  logic [33:0]        complex_re_full [2];
+  logic [33:0]        complex_im_full [2];
+  logic signed [19:0] complex_re [2];
+  logic signed [19:0] complex_im [2];
   logic        [31:0] bypass_sum [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      complex_re_full[k] = product_sum[k][0] + product_carry[k][0] - product_sum[k][2] - product_carry[k][2];
+      complex_im_full[k] = product_sum[k][0] + product_carry[k][0] + product_sum[k][1] + product_carry[k][1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      complex_re[k] <= 35'(product[k][0]) - 35'(product[k][1]);
-      complex_im[k] <= 35'(product[k][2]) + 35'(product[k][3]);
-      bypass_sum[k] <= bypass_product[k];
+      complex_re[k] <= complex_re_full[k][33:14];
+      complex_im[k] <= complex_im_full[k][33:14];
+      bypass_sum[k] <= bypass_partial[k];
     end
   end
 
@@ -352,14 +399,14 @@ module dpd_transform (
 
   logic signed [15:0] pass_re [2];
   logic signed [15:0] pass_im [2];
-  logic signed [19:0] rotated_re [2];
-  logic signed [19:0] rotated_im [2];
+  logic signed [18:0] rotated_re [2];
+  logic signed [18:0] rotated_im [2];
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       {pass_im[k], pass_re[k]} = bypass_sum[k];
-      rotated_re[k] = complex_re[k][34:15];
-      rotated_im[k] = complex_im[k][34:15];
+      rotated_re[k] = complex_re[k][19:1];
+      rotated_im[k] = complex_im[k][19:1];
     end
   end
 
@@ -367,16 +414,15 @@ module dpd_transform (
     for (int k = 0; k < 2; k++) begin
       if (mode_forward) begin
         result_low[k]  <= bypass_sum[k];
-        result_high[k] <= {saturate(22'($signed(complex_im[k][34:16]))),
-                           saturate(22'($signed(complex_re[k][34:16])))};
+        result_high[k] <= {saturate(22'($signed(complex_im[k][19:2]))),
+                           saturate(22'($signed(complex_re[k][19:2])))};
       end else if (mode_inverse) begin
         result_low[k]  <= {saturate(22'(pass_im[k]) + 22'(rotated_im[k])),
                            saturate(22'(pass_re[k]) + 22'(rotated_re[k]))};
         result_high[k] <= {saturate(22'(pass_im[k]) - 22'(rotated_im[k])),
                            saturate(22'(pass_re[k]) - 22'(rotated_re[k]))};
       end else begin
-        result_low[k]  <= {saturate(22'($signed(complex_im[k][34:14]))),
-                           saturate(22'($signed(complex_re[k][34:14])))};
+        result_low[k]  <= {saturate(22'(complex_im[k])), saturate(22'(complex_re[k]))};
         result_high[k] <= '0;
       end
     end
@@ -391,7 +437,7 @@ module dpd_transform (
   logic        write_valid;
   logic [7:0]  write_ce;
   logic [6:0]  write_address;
-  logic [63:0] write_word [4];
+  logic [63:0] write_word [2];
   logic [31:0] held_low;
   logic [31:0] held_high;
   logic [31:0] lane_low;
@@ -408,19 +454,19 @@ module dpd_transform (
       write_address = write_index[7:1];
       write_ce[{write_bank, write_index[8], 1'b0}] = write_valid && !(half_rate && write_index[0]);
       write_ce[{write_bank, write_index[8], 1'b1}] = write_valid && !(half_rate && !write_index[0]);
-      for (int j = 0; j < 4; j++)
-        write_word[j] = j[0] ? {result_high[1], result_low[1]} : {result_high[0], result_low[0]};
+      write_word[0] = {result_high[0], result_low[0]};
+      write_word[1] = {result_high[1], result_low[1]};
     end else if (mode_inverse) begin
       write_address = write_index[8:2];
       write_ce[{write_bank, 1'b0, write_index[1]}] = write_valid && !(half_rate && !write_index[0]);
       write_ce[{write_bank, 1'b1, write_index[1]}] = write_valid && !(half_rate && !write_index[0]);
-      for (int j = 0; j < 4; j++)
-        write_word[j] = j[1] ? {result_high[1], lane_high} : {result_low[1], lane_low};
+      write_word[0] = {result_low[1], lane_low};
+      write_word[1] = {result_high[1], lane_high};
     end else begin
       write_address = write_index[7:1];
       write_ce[{write_bank, write_index[8], write_index[0]}] = write_valid;
-      for (int j = 0; j < 4; j++)
-        write_word[j] = {result_low[1], result_low[0]};
+      write_word[0] = {result_low[1], result_low[0]};
+      write_word[1] = write_word[0];
     end
   end
 
@@ -434,8 +480,15 @@ module dpd_transform (
 
   // MEMORY PORTS
 
+  // Two words are registered for the four macros of a bank. The forward
+  // stages give word 1 to the odd macros and the inverse stages to the
+  // upper two, so the word select follows the registers. It changes only
+  // with the pass.
   logic [7:0]  bank_address [2];
-  logic [63:0] write_data   [4];
+  logic [63:0] write_data   [2];
+  logic        write_any;
+
+  assign write_any = |write_ce;
 
   always_ff @(posedge clk) begin
     if (rst || abort) begin
@@ -447,7 +500,7 @@ module dpd_transform (
       coefm_addr <= '0;
       for (int b = 0; b < 2; b++)
         bank_address[b] <= '0;
-      for (int j = 0; j < 4; j++)
+      for (int j = 0; j < 2; j++)
         write_data[j] <= '0;
     end else begin
       errm_ce <= read_ce | write_ce;
@@ -460,8 +513,8 @@ module dpd_transform (
         else
           bank_address[b] <= '0;
       end
-      for (int j = 0; j < 4; j++)
-        write_data[j] <= (write_ce[j] || write_ce[j+4]) ? write_word[j] : '0;
+      for (int j = 0; j < 2; j++)
+        write_data[j] <= write_any ? write_word[j] : '0;
       twm_ce     <= slot_launch && !mode_weight;
       twm_addr   <= (slot_launch && !mode_weight) ? slot_exponent : '0;
       coefm_ce   <= {slot_launch && mode_weight && slot_pol, slot_launch && mode_weight && !slot_pol};
@@ -473,7 +526,7 @@ module dpd_transform (
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       errm_addr[8*i +: 8]    = bank_address[i/4];
-      errm_wdata[64*i +: 64] = write_data[i%4];
+      errm_wdata[64*i +: 64] = write_data[mode_inverse ? i[1] : i[0]];
     end
   end
 

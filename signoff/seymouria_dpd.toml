@@ -32,3 +32,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched after placement"
+
+# Ports that the other mode holds idle are timed at 30% of that mode's clock.
+[[timing.port]]
+name = ["cfg_*", "drv_*", "cap_lane*", "core_rst_n", "cap_rst_n"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
