@@ -280,23 +280,23 @@ Pipeline and unit boundaries
    * - correlator
      - ``dpd_correlator``
      - capture (read), target (read)
-     - 1,024 + CORR_LAGS + 20
+     - 4,113 + 5 x CORR_LAGS
    * - error unit
      - ``dpd_error``
      - capture, target (read), error bank A (write)
-     - 1,050
+     - 2,058
    * - transform unit
      - ``dpd_transform``
      - error banks A and B, twiddles, coefficients
-     - 12,800 for the three passes
+     - 12,504 for the three passes
    * - update unit
      - ``dpd_update``
      - error bank B (read), drive frame (read and write)
-     - 1,050
+     - 2,058
    * - drive output
      - ``dpd_drive``
      - drive frame (read)
-     - 1,040 with drv_ready high
+     - 1,030 with drv_ready high
    * - packet decoder
      - ``dpd_packet``
      - every memory, while idle
@@ -316,15 +316,31 @@ enabled during its phase, while its domain's reset is active, and by
 The capture accumulator reads a word at cycle ``t`` and writes the sum at
 ``t + 3``, inside the 5-cycle limit of the single-port macros. The FIFO
 gives a sample pair at most every second core cycle, so the next word's
-read comes at ``t + 4`` or later. The correlator's only single-cycle loop is
-the 32-bit accumulate of each lag. Products are registered before the
-four-input sum.
+read comes at ``t + 4`` or later.
+
+Only the transform works at a full time index per cycle. The first
+synthesis (runs/) came out at twice the specified size, so the other units
+trade cycles for area within the iteration budget:
+
+- The correlator takes the four tributaries serially. Each lag has one
+  8x8 multiplier and one accumulator, and a pass streams each time index
+  over four cycles through a window of ``4 x CORR_LAGS - 3`` bytes. The
+  product is registered before the accumulate. Each lag's sum is kept in
+  28 bits, the exact bound for 4,096 products of at most 2^14. Its low 16
+  bits are the only single-cycle loop, and the carry goes into the upper 12
+  bits one cycle later.
+- The error and update units have two multipliers each and take one time
+  index every two cycles, one polarization per cycle.
+- The transform forms each complex product from three multipliers,
+  ``k1 = Wr (dr + di)``, ``k2 = dr (Wi - Wr)``, ``k3 = di (Wr + Wi)``, with
+  ``re = k1 - k3`` and ``im = k1 + k2``. This is exact, so the results are
+  those of the four-multiplier form.
 
 Iteration budget
 ----------------
 
 At fourfold averaging, from one capture start to the next, with
-``drv_ready`` high and a settle count of 1,024:
+``drv_ready`` high, a settle count of 1,024 and CORR_LAGS = 8:
 
 .. list-table::
    :header-rows: 1
@@ -333,24 +349,24 @@ At fourfold averaging, from one capture start to the next, with
      - core cycles
    * - capture, 4 x 1,024 samples at 1 GS/s
      - 4,360
-   * - correlate
-     - 1,060
-   * - error
-     - 1,050
-   * - forward FFT, 2 x 10 x (256 + 12), plus half-rate stage
-     - 5,870
-   * - weighting, 2 x (512 + 12)
-     - 1,050
+   * - correlate, 4 x 1,024 + fill and search
+     - 4,153
+   * - error, 2 x 1,024 + pipeline
+     - 2,058
+   * - forward FFT, 10 stages of 512 slots (1,024 in stage 0) + drain
+     - 5,734
+   * - weighting, 1,024 + pipeline
+     - 1,036
    * - inverse FFT
-     - 5,870
+     - 5,734
    * - update
-     - 1,050
+     - 2,058
    * - drive out
-     - 1,040
-   * - settle
-     - 1,024
+     - 1,030
+   * - settle and start
+     - 1,026
    * - total
-     - 22,374
+     - 27,189
 
 The bound is 32,000 cycles. The testbench measures it and prints
 ``FIGURE iteration_cycles N``.

@@ -59,9 +59,13 @@ def smooth_coefficients():
 
 # CASES
 
+# The correlator size of the synthesized block.
+LAGS = 8
+
+
 def workload():
     target = random_target(1, 96)
-    params = dpd.Params(lags=16, iterations=3, avg_log2=2, window_base=0, gain=0x2000, norm=0x0100,
+    params = dpd.Params(lags=LAGS, iterations=3, avg_log2=2, window_base=0, gain=0x2000, norm=0x0100,
                         acquire=True)
     return target, target << 8, 437, params
 
@@ -78,20 +82,23 @@ def fullscale():
     drive[:, 128] = -32768
     drive[:, 640] = 32767
     drive[:, 300] = 32767
-    params = dpd.Params(lags=16, iterations=2, avg_log2=2, window_base=0, gain=0x4000, norm=0x0100)
-    return target, drive, 8, params
+    params = dpd.Params(lags=LAGS, iterations=2, avg_log2=2, window_base=0, gain=0x4000, norm=0x0100)
+    return target, drive, LAGS // 2, params
 
 
 def edge():
     target = random_target(3, 96)
-    params = dpd.Params(lags=16, iterations=1, avg_log2=2, window_base=100, gain=0x2000, norm=0x0100)
-    return target, target << 8, 100 + 15, params
+    params = dpd.Params(lags=LAGS, iterations=1, avg_log2=2, window_base=100, gain=0x2000, norm=0x0100)
+    return target, target << 8, 100 + LAGS - 1, params
 
 
 def outside():
     target = smooth_target(4, 96)
-    params = dpd.Params(lags=16, iterations=1, avg_log2=1, window_base=100, gain=0x2000, norm=0x0100)
-    return target, target << 8, 100 + 16, params
+    # The smoothed peak is three lags wide, which holds its ratio to the mean
+    # magnitude of eight lags near 3, so this case runs at a ratio of 2.0.
+    params = dpd.Params(lags=LAGS, iterations=1, avg_log2=1, window_base=100, peak_ratio=0x20,
+                        gain=0x2000, norm=0x0100)
+    return target, target << 8, 100 + LAGS, params
 
 
 def noise():
@@ -99,7 +106,7 @@ def noise():
     # sums of a window far from the delay are noise with a negative signed mean.
     target = random_target(5, 60) + 6
     drive = (target - 8) << 8
-    params = dpd.Params(lags=16, iterations=1, avg_log2=2, window_base=0, gain=0x2000, norm=0x0100,
+    params = dpd.Params(lags=LAGS, iterations=1, avg_log2=2, window_base=0, gain=0x2000, norm=0x0100,
                         retry_limit=3)
     return target, drive, 600, params
 

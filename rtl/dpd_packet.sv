@@ -516,12 +516,23 @@ module dpd_packet #(
     endcase
   end
 
+  // The field is written through constant selects. A variable part-select on
+  // the left becomes a shift by a negative amount in the Yosys netlist, and
+  // netlist simulation in Verilator reads that shift back as zero.
   always_comb begin
     merged_word = memory_word;
     if (space == 4'd3) begin
-      merged_word[field_index[0]*64 +: 64] = payload;
+      case (field_index[0])
+        1'b0: merged_word[63:0] = payload;
+        default: merged_word[127:64] = payload;
+      endcase
     end else begin
-      merged_word[field_index*32 +: 32] = payload[31:0];
+      case (field_index)
+        2'd0: merged_word[31:0] = payload[31:0];
+        2'd1: merged_word[63:32] = payload[31:0];
+        2'd2: merged_word[95:64] = payload[31:0];
+        default: merged_word[127:96] = payload[31:0];
+      endcase
     end
   end
 

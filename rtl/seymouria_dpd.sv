@@ -1,6 +1,6 @@
 // Top level of the seymouria-dpd predistortion engine.
 module seymouria_dpd #(
-  parameter int CORR_LAGS = 16
+  parameter int CORR_LAGS = 8
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

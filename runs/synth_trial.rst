@@ -77,3 +77,33 @@ Fix, taken into the RTL:
   latency needs.
 
 The iteration budget after these changes is given in the design plan.
+
+Sizing after the change
+-----------------------
+
+Runs ``synth-l16`` and ``synth-l8``, same script, on the restructured RTL
+(commit of this record), with CORR_LAGS at 16 and at 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - CORR_LAGS
+     - cells
+     - of which buffers
+     - flops
+     - cell area, um2
+   * - 16
+     - 57,989
+     - 4,377
+     - 8,584
+     - 7,304
+   * - 8
+     - 52,884
+     - 4,110
+     - 7,960
+     - 6,614
+
+Each lag costs about 640 cells, and 8 is the smallest size the
+specification accepts, so CORR_LAGS = 8 brings the block nearest 50,000
+cells (48,774 without buffers). The window then spans lags 0 to 7, a peak
+is accepted at lags 1 to 6, and acquire takes 128 passes.

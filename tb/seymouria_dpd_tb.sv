@@ -1064,9 +1064,11 @@ module seymouria_dpd_tb;
                      avg_log2, shadow[REG_SETTLE]));
 
     // first iteration with acquire
+    // Acquire runs one correlation pass of about 4,200 + 5 x LAGS cycles for
+    // each of the ceil(1024 / LAGS) windows, ahead of one iteration.
     reg_write(REG_ITERATIONS, 1);
     start_run(CMD_START_ACQUIRE);
-    wait_idle(500000, status);
+    wait_idle((1024 / lags + 1) * (4200 + 5 * lags) + 60000, status);
     expect_status(status, 1'b1, 1'b0, 1'b0, 1'b0, "acquire run");
     expect_counters(1, 0, 0, "acquire run");
     reg_read(REG_PEAK, peak);
