@@ -35,7 +35,7 @@ the flow run that covers the case.
      - serious
      - A lane whose valid stays low held the sequencer in capture for ever.
      - A capture timeout (register TIMEOUT) ends the run with a status bit per short lane. STOP is accepted at any time.
-     - ``lanes`` (one lane held low)
+     - ``lanes`` (one lane held low, cap_clk faster than the FIFOs drain), ``fullscale`` (STOP in acquire, correlation and error, then the model's run)
    * - DR-5
      - serious
      - A cap_rst_n pulse during drive output or update left a broken stream or a mixed drive frame.

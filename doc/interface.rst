@@ -221,6 +221,13 @@ eight valids (four lanes, two edges) are high. A capture that has not ended
 within ``TIMEOUT`` core cycles of its request stops the run, with a status
 bit per lane whose valid was low on the last edge seen.
 
+The core side drains a lane FIFO at up to one pair every two core cycles,
+faster than the nominal 500 M pairs/s. A short burst of a faster cap_clk
+is absorbed by the eight entries. If a FIFO is full when a pair arrives,
+the lanes stop pushing and the capture cannot complete, so the run ends by
+the timeout, with SHORT_LANES 0 and no abort counted. Words of the capture
+accumulator beyond the last sample taken keep their earlier contents.
+
 Packets
 -------
 
@@ -567,6 +574,7 @@ Where requests meet
   the final drive pass ends the run with STOPPED, not DONE. STOP in the cycle
   of a capture failure ends the run with STOPPED, and the failure is still
   counted.
+- STOP during acquire leaves WORK_BASE as it was at START.
 - Acquire passes do not change PEAK or PEAK_VALUE. PEAK and PEAK_VALUE
   keep their values across START until the first correlation pass.
 - A cap_clk reset and the end of a capture in the same cycle: the capture

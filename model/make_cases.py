@@ -72,16 +72,18 @@ def workload():
 
 def fullscale():
     # Half-scale error of equal I and Q at n = 128 and its butterfly partner n = 640, which
-    # meet W^128 in forward stage 0. Sample 300 sits at the positive rail with error left over,
-    # so the update saturates there.
+    # meet W^128 in forward stage 0. Samples 300 and 900 sit at the positive and the negative
+    # rail with error left over in the same direction, so the update saturates at both.
     target = random_target(2, 96)
     target[:, 128] = 127
     target[:, 640] = -128
     target[:, 300] = 127
+    target[:, 900] = -128
     drive = target << 8
     drive[:, 128] = -32768
     drive[:, 640] = 32767
     drive[:, 300] = 32767
+    drive[:, 900] = -32768
     params = dpd.Params(lags=LAGS, iterations=2, avg_log2=2, window_base=0, gain=0x4000, norm=0x0100)
     return target, drive, LAGS // 2, params
 

@@ -55,11 +55,14 @@ package dpd_tb_pkg;
   localparam int STATUS_CAP_RESET     = 10;
   localparam int STATUS_RETRY_LIMIT   = 11;
 
-  localparam int PHASE_IDLE    = 0;
-  localparam int PHASE_DRIVE   = 1;
-  localparam int PHASE_SETTLE  = 2;
-  localparam int PHASE_CAPTURE = 3;
-  localparam int PHASE_UPDATE  = 10;
+  localparam int PHASE_IDLE      = 0;
+  localparam int PHASE_DRIVE     = 1;
+  localparam int PHASE_SETTLE    = 2;
+  localparam int PHASE_CAPTURE   = 3;
+  localparam int PHASE_ACQUIRE   = 4;
+  localparam int PHASE_CORRELATE = 5;
+  localparam int PHASE_ERROR     = 6;
+  localparam int PHASE_UPDATE    = 10;
 
   // MEMORY SPACES
   localparam int SPACE_DRIVE   = 0;

@@ -8,12 +8,15 @@ module seymouria_dpd_tb;
   localparam int RING = 65536;
   localparam real PLAY_LATENCY_NS = 20.0; // pattern buffer, drv_last to sample 0
   localparam real PIN_MARGIN_NS = 120.0;  // pinned start, after settle
+  localparam real CAP_PERIOD_NS = 2.0;
+  localparam real FAST_PERIOD_NS = 1.6;   // a pair every 1.7 core cycles
+  localparam int BURST_CYCLES = 20;       // fast cap_clk cycles in every 128
 
   // RUN SETTINGS
   real core_period = 0.941;
   real core_high = 0.470;
   real core_low = 0.471;
-  real cap_period = 2.0;
+  real cap_period = CAP_PERIOD_NS;
   real cap_offset = 0.0;
   real reset_ns = 16.0;
   int seed = 1;
@@ -295,6 +298,19 @@ module seymouria_dpd_tb;
     end
     lane_valid = valid;
   endfunction
+
+  // The FIFOs drain one pair every two core cycles (1.88 ns). A burst of
+  // BURST_CYCLES at FAST_PERIOD_NS leaves about three more pairs in each
+  // FIFO, which the slower cycles that follow take out again.
+  bit burst_enable = 1'b0;
+  int cap_cycles = 0;
+
+  always @(posedge cap_clk) begin
+    cap_cycles++;
+    if (burst_enable)
+      cap_period = (pin_enable && play_count >= pin_count && cap_cycles % 128 < BURST_CYCLES) ? FAST_PERIOD_NS
+                                                                                              : CAP_PERIOD_NS;
+  end
 
   // Lane data changes half way between cap_clk edges, so it is stable
   // for 500 ps on each side of every edge.
@@ -980,7 +996,7 @@ module seymouria_dpd_tb;
   function automatic void pin_capture_start();
     real span;
     span = real'(shadow[REG_SETTLE]) * core_period - PLAY_LATENCY_NS + PIN_MARGIN_NS;
-    pin_count = int'(span) + 2;
+    pin_count = int'(span * 2.0 / cap_period) + 2;
     pin_count = pin_count + (pin_count % 2);
     pin_enable = 1'b1;
     loop_delay = wrap(case_loop_delay + pin_count);
@@ -1059,78 +1075,59 @@ module seymouria_dpd_tb;
     write_case_registers();
     avg_log2 = shadow[REG_AVG_LOG2];
     tracking = shadow[REG_CONTROL][0];
+    iterations = case_last_drive;
     if (avg_log2 != 2 || shadow[REG_SETTLE] != 1024)
       fail($sformatf("workload case sets AVG_LOG2 %0d and SETTLE %0d, the measurement needs 2 and 1024",
                      avg_log2, shadow[REG_SETTLE]));
+    if (iterations < 3)
+      fail($sformatf("workload case has %0d iterations, the measurement needs 3", iterations));
 
-    // first iteration with acquire
+    // acquire, then every iteration in one run
     // Acquire runs one correlation pass of about 4,200 + 5 x LAGS cycles for
-    // each of the ceil(1024 / LAGS) windows, ahead of one iteration.
-    reg_write(REG_ITERATIONS, 1);
+    // each of the ceil(1024 / LAGS) windows. It belongs to the first
+    // iteration only, so a later one that repeats it breaks the time limit.
+    reg_write(REG_ITERATIONS, iterations);
     start_run(CMD_START_ACQUIRE);
-    wait_idle((1024 / lags + 1) * (4200 + 5 * lags) + 60000, status);
-    expect_status(status, 1'b1, 1'b0, 1'b0, 1'b0, "acquire run");
-    expect_counters(1, 0, 0, "acquire run");
-    reg_read(REG_PEAK, peak);
-    reg_read(REG_WORK_BASE, work_base);
-    expect_equal(peak[5:0], lags / 2, "acquire run: PEAK lag after acquire");
-    base_used = tracking && peak[8] ? wrap(work_base - peak[5:0] + lags / 2) : work_base;
-    rotation = wrap(base_used + peak[5:0]);
-    read_capture();
-    for (int lane = 0; lane < 4; lane++)
-      for (int n = 0; n < FRAME; n++)
-        aligned_expect[lane][n] = int'($signed(case_aligned1[n][16 * lane +: 16]));
-    check_aligned(rotation, "acquire run against aligned1");
-    use_model_frame(0);
-    expect_aligned_from_frame(avg_log2);
-    check_aligned(rotation, "acquire run against the bench loopback");
-    expect_loopback_capture(rotation);
-    predict_pass(base_used, shadow[REG_PEAK_RATIO], tracking);
-    check_pass_registers("acquire run");
-    check_frames(run_first_frame, 0, 1, "acquire run");
-    check_drive_memory(1, "acquire run");
-    note($sformatf("acquire run: working base %0d, rotation %0d", work_base, rotation));
+    wait_idle((1024 / lags + 1) * (4200 + 5 * lags) + 40000 * iterations, status);
+    expect_status(status, 1'b1, 1'b0, 1'b0, 1'b0, "workload run");
+    expect_counters(iterations, 0, 0, "workload run");
+    if (frames_done - run_first_frame != iterations + 1)
+      fail($sformatf("workload run streamed %0d frames, expected %0d", frames_done - run_first_frame,
+                     iterations + 1));
 
-    // further iterations from the acquired base
-    iterations = case_last_drive - 1;
-    if (iterations < 1)
-      fail("workload case needs drive2 for the iteration measurement");
-    else begin
-      reg_write(REG_WINDOW_BASE, work_base);
-      reg_write(REG_ITERATIONS, iterations);
-      start_run(CMD_START);
-      wait_idle(100000 * iterations, status);
-      worst = 0;
-      for (int frame = run_first_frame; frame < frames_done - 1; frame++) begin
-        interval = frame_last_cycle[(frame + 1) % FRAME_LOG] - frame_last_cycle[frame % FRAME_LOG];
+    // iteration time, from drv_last to drv_last
+    worst = 0;
+    for (int frame = run_first_frame; frame < frames_done - 1; frame++) begin
+      interval = frame_last_cycle[(frame + 1) % FRAME_LOG] - frame_last_cycle[frame % FRAME_LOG];
+      if (frame == run_first_frame) begin
+        note($sformatf("acquire and iteration 1: %0d core cycles from drv_last to drv_last", interval));
+      end else begin
         note($sformatf("iteration %0d: %0d core cycles from drv_last to drv_last", frame - run_first_frame + 1,
                        interval));
         if (interval > worst)
           worst = interval;
       end
-      $display("FIGURE iteration_cycles %0d", worst);
-      if (worst > 32000 || worst == 0)
-        fail($sformatf("iteration takes %0d core cycles, limit 32000", worst));
-      if (frames_done - run_first_frame != iterations + 1)
-        fail($sformatf("workload run streamed %0d frames, expected %0d", frames_done - run_first_frame,
-                       iterations + 1));
-      expect_status(status, 1'b1, 1'b0, 1'b0, 1'b0, "workload run");
-      expect_counters(iterations, 0, 0, "workload run");
-      check_frames(run_first_frame, 1, case_last_drive, "workload run");
-      check_drive_memory(case_last_drive, "workload run");
-
-      reg_read(REG_PEAK, peak);
-      reg_read(REG_WORK_BASE, work_base);
-      base_used = tracking && peak[8] ? wrap(work_base - peak[5:0] + lags / 2) : work_base;
-      rotation = wrap(base_used + peak[5:0]);
-      read_capture();
-      use_streamed_frame(frames_done - 2);
-      expect_aligned_from_frame(avg_log2);
-      check_aligned(rotation, "workload run, last capture");
-      expect_loopback_capture(rotation);
-      predict_pass(base_used, shadow[REG_PEAK_RATIO], tracking);
-      check_pass_registers("workload run");
     end
+    $display("FIGURE iteration_cycles %0d", worst);
+    if (worst > 32000 || worst == 0)
+      fail($sformatf("iteration takes %0d core cycles, limit 32000", worst));
+    check_frames(run_first_frame, 0, case_last_drive, "workload run");
+    check_drive_memory(case_last_drive, "workload run");
+
+    // last capture and pass
+    reg_read(REG_PEAK, peak);
+    reg_read(REG_WORK_BASE, work_base);
+    expect_equal(peak[5:0], lags / 2, "workload run: PEAK lag");
+    base_used = tracking && peak[8] ? wrap(work_base - peak[5:0] + lags / 2) : work_base;
+    rotation = wrap(base_used + peak[5:0]);
+    read_capture();
+    use_streamed_frame(frames_done - 2);
+    expect_aligned_from_frame(avg_log2);
+    check_aligned(rotation, "workload run, last capture");
+    expect_loopback_capture(rotation);
+    predict_pass(base_used, shadow[REG_PEAK_RATIO], tracking);
+    check_pass_registers("workload run");
+    note($sformatf("workload run: working base %0d, rotation %0d", work_base, rotation));
   endtask
 
   task automatic test_packets();
@@ -1360,12 +1357,54 @@ module seymouria_dpd_tb;
     cfg_in_percent = 100;
   endtask
 
+  // An unfinished capture of a first frame leaves each accumulator word
+  // either as it was or holding the samples it took, and takes nothing from
+  // the first missing sample on.
+  function automatic logic [63:0] capture_fill(input int address);
+    return {4{16'h5A00 ^ 16'(address)}};
+  endfunction
+
+  task automatic fill_capture_memory();
+    for (int address = 0; address < FRAME; address++)
+      mem_write(SPACE_CAPTURE, address, capture_fill(address));
+    drain();
+  endtask
+
+  task automatic check_unfinished_capture(input int first_missing, output int taken, input string what);
+    logic [63:0] sample_word;
+    int address;
+    int sample;
+    int mismatches;
+    read_space(SPACE_CAPTURE, FRAME);
+    taken = 0;
+    mismatches = 0;
+    for (int lane = 0; lane < 4; lane++)
+      for (int a = 0; a < FRAME / 4; a++) begin
+        address = lane * 256 + a;
+        for (int j = 0; j < 4; j++) begin
+          sample = loopback(reference_frame[wrap(4 * a + j - case_loop_delay)][16 * lane +: 16]);
+          sample_word[16 * j +: 16] = 16'(sample);
+        end
+        if (readback[address] === sample_word && 4 * a + 3 < first_missing) begin
+          taken++;
+        end else if (readback[address] !== capture_fill(address)) begin
+          if (mismatches == 0)
+            fail($sformatf("%s: capture word %0d of lane %0d is %016h, neither %016h as filled nor %016h taken",
+                           what, a, lane, readback[address], capture_fill(address), sample_word));
+          mismatches++;
+        end
+      end
+    if (mismatches > 0)
+      note($sformatf("%s: %0d capture words differ", what, mismatches));
+  endtask
+
   task automatic test_lanes();
     logic [31:0] status;
     logic [31:0] value;
     lane_fault_t fault;
     int rotation;
     int base;
+    int taken;
 
     load_case("workload");
     write_case_memories();
@@ -1375,6 +1414,20 @@ module seymouria_dpd_tb;
     reg_write(REG_RETRY_LIMIT, 16);
     pin_capture_start();
     reg_write(REG_WINDOW_BASE, base_for_lag(lags / 2));
+
+    // bursts of fast cap_clk cycles, which the FIFOs absorb
+    burst_enable = 1'b1;
+    start_run(CMD_START);
+    wait_idle(80000, status);
+    burst_enable = 1'b0;
+    cap_period = CAP_PERIOD_NS;
+    expect_status(status, 1'b1, 1'b0, 1'b0, 1'b0, "burst run");
+    expect_counters(1, 0, 0, "burst run");
+    check_frames(run_first_frame, 0, 1, "burst run");
+    check_drive_memory(1, "burst run");
+    read_capture();
+    check_model_aligned1("burst run");
+    write_drive_frame(0);
 
     // valid gap in the first capture, one lane dropped in the second
     start_run(CMD_START);
@@ -1396,11 +1449,55 @@ module seymouria_dpd_tb;
     expect_equal(frames_done - run_first_frame, 4, "gap and mismatch run: frames streamed");
     check_frames(run_first_frame, 0, 1, "gap and mismatch run");
     check_drive_memory(1, "gap and mismatch run");
+    read_capture();
+    check_model_aligned1("gap and mismatch run");
+
+    // two aborted captures in a row reach the retry limit
+    write_drive_frame(0);
+    use_model_frame(0);
+    fill_capture_memory();
+    reg_write(REG_AVG_LOG2, 0);
+    reg_write(REG_RETRY_LIMIT, 2);
+    start_run(CMD_START);
+    fault.start = run_first_play + 1;
+    fault.count = pin_count + 4 * 200;
+    fault.mask = 4'h8;
+    lane_faults.push_back(fault);
+    fault.start = run_first_play + 2;
+    fault.count = pin_count + 4 * 90;
+    fault.mask = 4'hF;
+    lane_faults.push_back(fault);
+    wait_idle(40000, status);
+    expect_equal(faults_applied, 4, "lane faults applied");
+    expect_status(status, 1'b0, 1'b0, 1'b0, 1'b1, "aborts to the retry limit");
+    expect_equal(status[STATUS_VALID_GAP], 1, "aborts to the retry limit: STATUS.VALID_GAP");
+    expect_equal(status[STATUS_LANE_MISMATCH], 1, "aborts to the retry limit: STATUS.LANE_MISMATCH");
+    expect_counters(0, 0, 2, "aborts to the retry limit");
+    expect_equal(frames_done - run_first_frame, 2, "aborts to the retry limit: frames streamed");
+    check_frames(run_first_frame, 0, 0, "aborts to the retry limit");
+    check_drive_memory(0, "aborts to the retry limit");
+    check_unfinished_capture(4 * 200, taken, "aborts to the retry limit");
+
+    // cap_clk faster than the FIFOs drain: the capture stalls and times out
+    fill_capture_memory();
+    reg_write(REG_TIMEOUT, 3000);
+    cap_period = FAST_PERIOD_NS;
+    pin_capture_start();
+    start_run(CMD_START);
+    wait_idle(20000, status);
+    cap_period = CAP_PERIOD_NS;
+    pin_capture_start();
+    expect_status(status, 1'b0, 1'b0, 1'b1, 1'b0, "overrun");
+    expect_equal(status[7:4], 4'h0, "overrun: STATUS.SHORT_LANES");
+    expect_counters(0, 0, 0, "overrun");
+    expect_equal(frames_done - run_first_frame, 1, "overrun: frames streamed");
+    check_drive_memory(0, "overrun");
+    check_unfinished_capture(FRAME, taken, "overrun");
+    if (taken == 0)
+      fail("overrun: the capture took no word");
+    note($sformatf("overrun: %0d words taken", taken));
 
     // one lane held low: timeout, that lane reported, engine idle
-    write_drive_frame(0);
-    reg_write(REG_AVG_LOG2, 0);
-    reg_write(REG_TIMEOUT, 3000);
     hold_low = 4'b0100;
     start_run(CMD_START);
     reg_read(REG_STATUS, status);
@@ -1424,19 +1521,22 @@ module seymouria_dpd_tb;
     end
   endtask
 
-  // Runs a model case with the pinned capture start, so every figure of
-  // the last pass is bit-exact with the model's.
-  task automatic run_model_case(input string name);
+  // Loads a model case and pins the capture start, so every figure of the
+  // last pass is bit-exact with the model's.
+  task automatic prepare_model_case(input string name);
+    load_case(name);
+    write_case_memories();
+    write_case_registers();
+    pin_capture_start();
+  endtask
+
+  task automatic check_model_run(input string name);
     logic [31:0] status;
     logic [31:0] value;
     bit retry_hit;
     int passes;
     int rotation;
 
-    load_case(name);
-    write_case_memories();
-    write_case_registers();
-    pin_capture_start();
     retry_hit = result_value("RETRY_LIMIT_HIT") != 0;
     passes = result_value("ITER_DONE") + result_value("REJECTS") + 1;
     start_run(case_value("COMMAND", CMD_START));
@@ -1451,12 +1551,8 @@ module seymouria_dpd_tb;
     if (rotation >= 0 && rotation != case_loop_delay)
       fail($sformatf("%s: capture began %0d samples after the first pair with every valid high", name,
                      case_loop_delay - rotation));
-    if (case_last_drive == 1 && case_has_aligned1) begin
-      for (int lane = 0; lane < 4; lane++)
-        for (int n = 0; n < FRAME; n++)
-          aligned_expect[lane][n] = int'($signed(case_aligned1[n][16 * lane +: 16]));
-      check_aligned(case_loop_delay, {name, " against aligned1"});
-    end
+    if (case_last_drive == 1 && case_has_aligned1)
+      check_model_aligned1(name);
 
     expect_counters(result_value("ITER_DONE"), result_value("REJECTS"), 0, name);
     reg_read(REG_PEAK, value);
@@ -1474,6 +1570,20 @@ module seymouria_dpd_tb;
 
     check_frames(run_first_frame, 0, case_last_drive, name);
     check_drive_memory(case_last_drive, name);
+  endtask
+
+  // The capture memory must hold the model's aligned sums of iteration 1,
+  // read from the pinned start.
+  task automatic check_model_aligned1(input string what);
+    for (int lane = 0; lane < 4; lane++)
+      for (int n = 0; n < FRAME; n++)
+        aligned_expect[lane][n] = int'($signed(case_aligned1[n][16 * lane +: 16]));
+    check_aligned(case_loop_delay, {what, " against aligned1"});
+  endtask
+
+  task automatic run_model_case(input string name);
+    prepare_model_case(name);
+    check_model_run(name);
   endtask
 
   task automatic test_peaks();
@@ -1547,8 +1657,58 @@ module seymouria_dpd_tb;
     note($sformatf("weak peak at lag %0d under PEAK_RATIO %0d", reference_lag, ratio));
   endtask
 
+  // STOP leaves a phase in the next cycle, so the STATUS read after its
+  // response must find the engine idle.
+  task automatic stop_in_phase(input int phase, input int delay, input string what);
+    logic [31:0] status;
+    wait_phase(phase, 60000);
+    core_cycles(delay);
+    reg_read(REG_STATUS, status);
+    expect_equal(status[15:12], phase, {what, ": STATUS.PHASE before STOP"});
+    command(CMD_STOP);
+    reg_read(REG_STATUS, status);
+    expect_status(status, 1'b0, 1'b1, 1'b0, 1'b0, what);
+    expect_counters(0, 0, 0, what);
+  endtask
+
   task automatic test_fullscale();
-    run_model_case("fullscale");
+    logic [31:0] value;
+
+    prepare_model_case("fullscale");
+
+    // STOP during acquire, which leaves PEAK and the working base alone
+    reg_write(REG_WINDOW_BASE, 37);
+    start_run(CMD_START_ACQUIRE);
+    stop_in_phase(PHASE_ACQUIRE, 9000 + $urandom % 2000, "STOP in acquire");
+    reg_expect(REG_PEAK, 32'h0);
+    reg_expect(REG_PEAK_VALUE, 32'h0);
+    reg_expect(REG_WORK_BASE, 37);
+
+    // STOP and a core reset in mid-correlation
+    write_case_registers();
+    start_run(CMD_START);
+    stop_in_phase(PHASE_CORRELATE, 1500 + $urandom % 1000, "STOP in correlation");
+    start_run(CMD_START);
+    wait_phase(PHASE_CORRELATE, 60000);
+    core_cycles(2500 + $urandom % 1000);
+    pulse_core_reset();
+    @(negedge core_clk);
+    reg_expect(REG_STATUS, 0);
+    reg_expect(REG_PEAK, 32'h0);
+    write_case_registers();
+
+    // STOP in the error phase of a run at another NORM
+    reg_write(REG_NORM, shadow[REG_NORM] / 2);
+    start_run(CMD_START);
+    stop_in_phase(PHASE_ERROR, $urandom % 1000, "STOP in error");
+    reg_read(REG_PEAK, value);
+    expect_equal(value[9], 1, "STOP in error: PEAK accepted");
+    check_frames(run_first_frame, 0, 0, "STOP in error");
+    check_drive_memory(0, "STOP in error");
+
+    // each stopped phase must leave nothing behind for the model run
+    write_case_registers();
+    check_model_run("fullscale");
   endtask
 
   localparam int CAP_SWEEP = 16;   // cap resets, 1.1 ns apart across the capture start

@@ -226,6 +226,19 @@ def test_update_saturates():
     assert list(got) == [32767, -32768, 999, 1001, 32767, -32768]
 
 
+def test_fullscale_case_saturates_at_both_rails():
+    target, drive, delay, params = make_cases.fullscale()
+    stored = [dpd.coefficients_by_position(bins) for bins in make_cases.smooth_coefficients()]
+    record = dpd.run(target, drive, delay, params, stored, TABLE)
+    assert len(record.iterations) == params.iterations
+    before = drive
+    for iteration in record.iterations:
+        unclamped = before + ((iteration.result * params.gain) >> 14)
+        assert np.all(unclamped[:, 300] > 32767) and np.all(iteration.drive[:, 300] == 32767)
+        assert np.all(unclamped[:, 900] < -32768) and np.all(iteration.drive[:, 900] == -32768)
+        before = iteration.drive
+
+
 # PACKING
 
 def test_drive_word_round_trip():
