@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -exit
 TIMED := /usr/bin/time -v -o
 export BUILD
 
-.PHONY: synth floorplan scan pdn place report picture clean FORCE
+.PHONY: synth floorplan scan pdn place report ir picture clean FORCE
 .SECONDEXPANSION:
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -21,6 +21,7 @@ scan: $(BUILD)/scan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 report: $(BUILD)/report/func.txt $(BUILD)/report/shift.txt
+ir: $(BUILD)/ir/ir.txt
 picture: $(BUILD)/report/placed.png
 
 # STAGE INPUTS
@@ -30,6 +31,7 @@ inputs_floorplan := flow/floorplan.tcl flow/setup.tcl $(COMMON) $(BUILD)/synth/$
 inputs_scan := flow/scan.tcl flow/setup.tcl $(COMMON) $(BUILD)/floorplan/$(TOP).odb
 inputs_pdn := flow/pdn.tcl flow/setup.tcl $(COMMON) $(BUILD)/scan/$(TOP).odb
 inputs_place := flow/place.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(BUILD)/pdn/$(TOP).odb
+inputs_ir := flow/ir.tcl $(COMMON) $(FUNC_SDC) $(BUILD)/place/$(TOP).odb
 inputs_report := flow/report.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/place/$(TOP).odb
 
 # CONTENT STAMPS
@@ -67,11 +69,17 @@ $(BUILD)/report/func.txt $(BUILD)/report/shift.txt &: $(BUILD)/report/inputs.sha
 	MODE=shift SDC=$(SHIFT_SDC) $(OPENROAD) flow/report.tcl > $(BUILD)/report/shift.log 2>&1 \
 	  || (tail -20 $(BUILD)/report/shift.log; exit 1)
 
+$(BUILD)/ir/ir.txt: $(BUILD)/ir/inputs.sha
+	SDC=$(FUNC_SDC) $(OPENROAD) flow/ir.tcl > $(BUILD)/ir/ir.log 2>&1 \
+	  || (tail -20 $(BUILD)/ir/ir.log; exit 1)
+
 $(BUILD)/report/placed.png: $(BUILD)/place/$(TOP).odb flow/picture.py
 	@mkdir -p $(@D)
 	DEF=$(BUILD)/place/$(TOP).def PNG=$@ klayout -zz -r flow/picture.py
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/report
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/report $(BUILD)/ir
 
 FORCE:
+
+include ci.mk

@@ -36,7 +36,7 @@ The L core area is
 and the starting utilization is (cell area + macro area) / A, with every
 flop counted at the size of its scan twin because the scan stage swaps
 them before placement. The script takes the step of H whose utilization
-lies nearest 53%. With the first synthesis of the full RTL:
+lies nearest 53%. With the synthesis at CORR_LAGS = 8:
 
 .. list-table::
    :header-rows: 1
@@ -44,15 +44,15 @@ lies nearest 53%. With the first synthesis of the full RTL:
    * - quantity
      - value
    * - cell area, flops at scan size
-     - 8,308 um2
+     - 7,515 um2
    * - macro area
      - 15,800 um2
    * - outline W x H
-     - 354.24 x 177.12 um
+     - 349.92 x 174.96 um, the least H that holds the 256x128 macros
    * - L core area
-     - 45,066 um2
+     - 43,950 um2
    * - starting utilization
-     - 53.5% (the next step, H = 179.28 um, gives 52.2%)
+     - 53.0% (the next step, H = 177.12 um, gives 51.7%)
 
 Macros
 ------
@@ -105,10 +105,11 @@ macros that share a channel:
 A 10 um channel keeps 6 um of rows after the 2 um row halo on each side,
 252 um2 over the 42 um height, so the channel is about 60% full before
 routing. The error row has no room to spare: its four channels share what
-eight macros leave of the quarter's width, (176.04 - 2.16 - 8 x 16.72) / 4
-= 10.0 um at the present outline. The target's channel is 12 um, because
-its 139 inputs face the back of capture macro 3 over the upper half of its
-height.
+eight macros leave of the quarter's width, (173.88 - 2.16 - 8 x 16.72) / 4,
+which is 9.45 um on the site grid at the present outline. That leaves
+229 um2 of rows per channel, about 67% full. The target's channel is 12 um,
+because its 139 inputs face the back of capture macro 3 over the upper half
+of its height.
 
 The coefficient macros stand 24 um short of the notch side. The capture
 accumulator, target, correlator and error unit in the top-right quarter
@@ -130,27 +131,27 @@ Pins
    * - core_rst_n, cfg_in_*, cfg_out_*
      - left, top-left quarter, below the first drive macro
      - M4
-     - y = 90.6 to 129.0 um, 133 pins
+     - y = 89.5 to 126.6 um, 133 pins
    * - test_mode, scan_en, scan_clk, scan_in, scan_out
      - left, lower-left quarter, above the error store
      - M4
-     - y = 48.2 to 86.6 um, 35 pins
+     - y = 48.1 to 85.5 um, 35 pins
    * - drv_*
      - top, over the drive macros
      - M5
-     - x = 4.2 to 87.0 um, 68 pins
+     - x = 4.1 to 87.0 um, 68 pins
    * - core_clk
      - top, at the centroid of the L (x = 5W/12)
      - M5
-     - x = 147.6 um
+     - x = 145.8 um
    * - cap_lane0 to cap_lane3
      - notch top side (y = H/2), nine pins per lane at 0.96 um
      - M5
-     - lanes start at x = 187.1, 227.3, 267.5 and 307.7 um
+     - lanes start at x = 184.9, 224.4, 263.9 and 303.4 um
    * - cap_clk, cap_rst_n
      - notch top side, between lanes 1 and 2
      - M5
-     - x = 250.8 and 251.7 um
+     - x = 247.5 and 248.4 um
 
 Each pin is 0.192 um long and stands on a track of its layer. The lane
 pins end 20 um short of the target macro.

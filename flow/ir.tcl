@@ -31,15 +31,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_mw $master] / 1000.0}] -corner tt
   }
 }
-# Before the tree is built every clock net is one net on one driver, so its
-# switching power would land on a single cell. Those drivers are left out
-# until the tree spreads that power over its buffers.
-foreach clock_net [sta::find_all_clk_nets] {
-  set driver [$clock_net getFirstOutput]
-  if {$driver ne "NULL"} {
-    set_pdnsim_inst_power -inst [[$driver getInst] getName] -power 1e-9 -corner tt
-  }
-}
 report_power -scene tt > $out/power.txt
 
 # STATIC DROP
@@ -47,20 +38,28 @@ report_power -scene tt > $out/power.txt
 set supply 0.70
 set_pdnsim_net_voltage -net VDD -voltage $supply -corner tt
 set_pdnsim_net_voltage -net VSS -voltage 0.0 -corner tt
+# Before the tree is built each clock net hangs on one driver, which then
+# carries that net's whole switching power and shows the worst drop of the
+# block. The 99.9th percentile over the cell pins is reported beside it.
 set summary [open $out/ir.txt w]
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -corner tt -source_type FULL -voltage_file $out/$net.voltage.csv \
     -error_file $out/$net.errors.txt
-  set worst 0.0
+  set drops {}
   set readings [open $out/$net.voltage.csv]
   gets $readings
   while {[gets $readings line] >= 0} {
-    set volts [lindex [split $line ,] end]
-    set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
-    set worst [expr {max($worst, $drop)}]
+    set fields [split $line ,]
+    set volts [lindex $fields end]
+    lappend drops [list [expr {$net eq "VDD" ? $supply - $volts : $volts}] [lindex $fields 0]]
   }
   close $readings
-  puts $summary [format "%s_drop_mv %.2f" $net [expr {1000 * $worst}]]
-  puts $summary [format "%s_drop_pct %.2f" $net [expr {100 * $worst / $supply}]]
+  set drops [lsort -real -decreasing -index 0 $drops]
+  set worst [lindex $drops 0]
+  set percentile [lindex $drops [expr {[llength $drops] / 1000}] 0]
+  puts $summary [format "%s_drop_mv %.2f at %s" $net [expr {1000 * [lindex $worst 0]}] [lindex $worst 1]]
+  puts $summary [format "%s_drop_pct %.2f" $net [expr {100 * [lindex $worst 0] / $supply}]]
+  puts $summary [format "%s_drop_p999_mv %.2f" $net [expr {1000 * $percentile}]]
+  puts $summary [format "%s_drop_p999_pct %.2f" $net [expr {100 * $percentile / $supply}]]
 }
 close $summary

@@ -33,6 +33,11 @@ foreach corner {ss ff} {
   }
 }
 
+# ELECTRICAL
+puts $summary "max_slew_violations [sta::max_slew_violation_count]"
+puts $summary "max_capacitance_violations [sta::max_capacitance_violation_count]"
+report_check_types -max_slew -max_capacitance -violators > $out/${mode}_electrical.txt
+
 # CELLS AND AREA
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -25,6 +25,27 @@ proc center {object} {
 set chain_count 16
 set sync_first_stage {sync\.stage_flop\[0\]\.flop$}  ;# dpd_sync instances all end in "sync"
 set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Nets of the scan enable buffer tree, built at placement
+set enable_nets [list $scan_enable]
+set frontier [list $scan_enable]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$driver getMaster] getName]]} {
+        set branch [[$driver findITerm Y] getNet]
+        if {$branch ne "NULL" && [lsearch -exact $enable_nets $branch] < 0} {
+          lappend enable_nets $branch
+          lappend next $branch
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+
 set flops {}
 set unscanned {}
 set first_stages 0
@@ -45,7 +66,7 @@ foreach inst [$block getInsts] {
     $output_term connect [odb::dbNet_create $block "[$inst getName]_[string tolower $output]"]
   }
   set enable_term [$inst findITerm SE]
-  if {[$enable_term getNet] ne $scan_enable} {
+  if {[lsearch -exact $enable_nets [$enable_term getNet]] < 0} {
     $enable_term disconnect
     $enable_term connect $scan_enable
     incr enable_fixed

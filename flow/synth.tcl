@@ -53,6 +53,10 @@ opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 tee -o $out/check.txt check -mapped
-tee -o $out/stat.txt stat {*}$lib_args -liberty [lindex $macro_libs 0] -liberty [lindex $macro_libs 1] -liberty [lindex $macro_libs 2]
+set stat_args $lib_args
+foreach lib $macro_libs {
+  lappend stat_args -liberty $lib
+}
+tee -o $out/stat.txt stat {*}$stat_args
 
 write_verilog -noattr -noexpr -nohex -nodec $out/$top.v
