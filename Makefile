@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -exit
 TIMED := /usr/bin/time -v -o
 export BUILD
 
-.PHONY: synth floorplan scan pdn place report ir picture clean FORCE
+.PHONY: synth floorplan scan pdn place report ir picture stitch cts clocks clean FORCE
 .SECONDEXPANSION:
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -22,6 +22,9 @@ pdn: $(BUILD)/pdn/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 report: $(BUILD)/report/func.txt $(BUILD)/report/shift.txt
 ir: $(BUILD)/ir/ir.txt
+stitch: $(BUILD)/stitch/$(TOP).odb
+cts: $(BUILD)/cts/$(TOP).odb
+clocks: $(BUILD)/cts/clocks.txt
 picture: $(BUILD)/report/placed.png
 
 # STAGE INPUTS
@@ -32,6 +35,8 @@ inputs_scan := flow/scan.tcl flow/setup.tcl $(COMMON) $(BUILD)/floorplan/$(TOP).
 inputs_pdn := flow/pdn.tcl flow/setup.tcl $(COMMON) $(BUILD)/scan/$(TOP).odb
 inputs_place := flow/place.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(BUILD)/pdn/$(TOP).odb
 inputs_ir := flow/ir.tcl $(COMMON) $(FUNC_SDC) $(BUILD)/place/$(TOP).odb
+inputs_stitch := flow/scan_stitch.tcl $(COMMON) $(BUILD)/place/$(TOP).odb
+inputs_cts := flow/cts.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(BUILD)/stitch/$(TOP).odb
 inputs_report := flow/report.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/place/$(TOP).odb
 
 # CONTENT STAMPS
@@ -73,12 +78,25 @@ $(BUILD)/ir/ir.txt: $(BUILD)/ir/inputs.sha
 	SDC=$(FUNC_SDC) $(OPENROAD) flow/ir.tcl > $(BUILD)/ir/ir.log 2>&1 \
 	  || (tail -20 $(BUILD)/ir/ir.log; exit 1)
 
+$(BUILD)/stitch/$(TOP).odb: $(BUILD)/stitch/inputs.sha
+	$(OPENROAD) flow/scan_stitch.tcl > $(BUILD)/stitch/stitch.log 2>&1 \
+	  || (tail -20 $(BUILD)/stitch/stitch.log; exit 1)
+
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
+	SDC=$(FUNC_SDC) $(TIMED) $(BUILD)/cts/time.txt $(OPENROAD) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 \
+	  || (tail -20 $(BUILD)/cts/cts.log; exit 1)
+
+$(BUILD)/cts/clocks.txt: $(BUILD)/cts/$(TOP).odb scripts/clock_report.tcl $(FUNC_SDC)
+	DB=$< SDC=$(FUNC_SDC) openroad -no_init -exit scripts/clock_report.tcl > $@.new 2>&1 \
+	  || (cat $@.new; exit 1)
+	mv $@.new $@
+
 $(BUILD)/report/placed.png: $(BUILD)/place/$(TOP).odb flow/picture.py
 	@mkdir -p $(@D)
 	DEF=$(BUILD)/place/$(TOP).def PNG=$@ klayout -zz -r flow/picture.py
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/report $(BUILD)/ir
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/report $(BUILD)/ir $(BUILD)/stitch $(BUILD)/cts
 
 FORCE:
 

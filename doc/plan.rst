@@ -455,7 +455,10 @@ about 9,500 scan flops (3,080 of them in the macro wrappers) and 40,000
 logic cells at about 0.12 um2, about 8,500 um2 of cells. At a starting
 utilization of 53%, ``(8,500 + 15,800) / 0.53 = 45,850 um2``, and the L is
 ``3/4 W H = 3 W^2 / 8``, so ``W = 350 um``, ``H = 175 um``. The outline is
-checked against the first synthesis (runs/).
+checked against the first synthesis (runs/). With CORR_LAGS = 8 the
+netlist has 7,960 flops and 6,614 um2 of cells before the scan swap, and
+the floorplan script (see the floorplan note) sizes the L from it to
+349.92 x 174.96 um, at 53.0% starting utilization.
 
 Drawn to scale, one character per 7 um across and 12.5 um down (origin
 lower left)::

@@ -64,3 +64,54 @@ Bench runs
 The bench has at most twelve runs, under 40 s together, each with a
 watchdog. The runs and the review cases that they cover are listed in the
 design review table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``+test=workload``
+     - acquire with the loop delay outside the first window, three
+       iterations checked bit-exactly against the model, CORR against the
+       bench's own reference, and ``FIGURE iteration_cycles``
+   * - ``+test=packets``
+     - every opcode and status, BUSY while running, read-back of every
+       memory space, coefficients in natural bin order and target in time
+       order
+   * - ``+test=resets`` (three seeds)
+     - each reset alone in mid-traffic and both together, at the minimum
+       length, swept across the capture start, and a request in the first
+       cycle after each reset
+   * - ``+test=backpressure`` (two seeds)
+     - random drv_ready including at drv_last, a blocked read response
+   * - ``+test=lanes`` (two seeds)
+     - random capture start phases, valid gap, lane mismatch, a lane held
+       low, bursts of a fast cap_clk, a FIFO overrun, the retry limit
+   * - ``+test=peaks`` (two seeds)
+     - the edge, outside and noise cases, a weak peak with tracking on
+   * - ``+test=fullscale``
+     - half-scale error of equal I and Q, saturation at both rails, STOP
+       in acquire, correlation and error
+
+Known weaknesses
+----------------
+
+The sign-off mutant check passes its bars (29 of 30, and 16 of 20 in
+control logic, in the CI run of commit d33d62a). These
+survivors were read against the RTL and are not visible at the ports:
+
+- A clock gate enable stuck at 1 (error and transform units) changes only
+  power, because an idle unit keeps its outputs at zero.
+- ``capm_we`` reset to 1 in the capture unit does nothing while ``capm_ce``
+  is 0.
+- The correlator's ``carry_valid`` without its reset is cleared in the
+  first cycle of the next pass, long before it is read.
+- A stale ``result_high`` in the transform's weighting pass is never
+  written and is recomputed before the next forward or inverse write.
+
+The four-state reset check (``scripts/reset_xcheck.py``) does not catch a
+missing reset of the sequencer's state register, because Icarus takes the
+``default`` branch of a case on an unknown state and so recovers in
+simulation. The gate-level runs of the sign-off command, from random and
+all-ones states, are the check for that register. They have not been run
+yet.

@@ -118,3 +118,28 @@ Open items
   is not yet checked with a real tree.
 - The run 3 miss of 8 ps was on cfg_out_ready, whose 470 ps input budget
   fans out to the 64 response data registers. Later netlists met it.
+
+Worst paths
+-----------
+
+Run 5, func, SS, from ``build/report/func_ss_setup_worst.txt``::
+
+    u_transform.mode_forward$_SDFFE_PP0P_/QN    u_transform.data_im[0][16]$_DFF_P_/D        0.6
+    u_error.product_carry[7]$_DFF_P_/QN         u_error.difference[0][55]$_DFF_P_/D         1.0
+    u_transform.product_sum[75]$_DFF_P_/QN      u_transform.complex_re[0][39]$_DFF_P_/D     1.1
+    u_correlator.target_hold[6]$_SDFF_PP0_/QN   u_correlator.product[0][13]$_DFF_P_/D       1.2
+    cfg_out_ready                               cfg_out_data[6]$_SDFFE_PP0P_/D              2.8
+
+What fixed the long paths of the first netlists:
+
+- The transform's complex products were split into two registered halves
+  of each 17x17 multiply. The three-multiplier form now leaves each product
+  as a registered Booth sum and carry, added once in the complex-sum stage.
+- The error and update units' 16x16 products are registered as sum and
+  carry words, and the final add and saturation take the next stage (about
+  -100 ps before, on unplaced unit netlists, +70 and +175 after).
+- The correlator's product is registered before the accumulate, and the
+  accumulate is split into a 16-bit loop and a 12-bit upper part a cycle
+  later.
+- cfg_out_ready, with its 470 ps input budget, reaches the 64 response data
+  registers through one enable level, which meets by about 3 ps.

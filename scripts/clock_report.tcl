@@ -1,0 +1,222 @@
+source [file dirname [info script]]/../flow/kit.tcl
+
+set database $::env(DB)
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "[file dirname [info script]]/../constraints/func.sdc"}]
+
+# LIMITS
+set insertion_limit 350.0
+set skew_limit 80.0
+set lane_spread_limit 40.0
+
+# CORNER SESSIONS
+# With both corners in one session the timer can mix their latencies, so each
+# corner is measured by a fresh session of this script.
+if {![info exists ::env(CORNER)]} {
+  set status 0
+  foreach corner {ss ff} {
+    set command [list env CORNER=$corner openroad -no_init -exit [info script] 2>&1]
+    if {[catch {exec {*}$command} output]} {
+      set status 1
+    }
+    foreach line [split $output \n] {
+      if {[regexp {^(CLOCK|LANE|FAIL|ERROR|Error)} $line]} {
+        puts $line
+      }
+    }
+  }
+  puts [expr {$status ? "CLOCK REPORT FAIL" : "CLOCK REPORT PASS"}]
+  exit $status
+}
+
+set corner $::env(CORNER)
+set failures 0
+proc fail {message} {
+  global corner failures
+  puts "FAIL $corner $message"
+  incr failures
+}
+
+if {[catch {
+  read_db $database
+  foreach lib [concat [kit_libs [string toupper $corner] {LVT RVT SLVT}] $macro_libs] {
+    read_liberty $lib
+  }
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
+} message]} {
+  puts "ERROR $corner cannot read the design: $message"
+  exit 1
+}
+
+# LATENCIES
+# The late arrival of the active edge at every sequential clock pin, with the
+# edge time taken off.
+proc latency {pin clock} {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  set edge [expr {[regexp {^(SDFL|DFFL)} $master] ? "fall" : "rise"}]
+  set arrival [get_property $pin arrival_max_$edge]
+  if {$arrival eq "" || abs($arrival) > 1e20} {
+    return ""
+  }
+  return [expr {$arrival - [[sta::find_clock $clock] time $edge]}]
+}
+
+set latencies [dict create core_clk {} core_clk_macro {} cap_clk {}]
+foreach pin [all_registers -clock_pins] {
+  set clocks [get_property $pin clocks]
+  set name [get_full_name $pin]
+  if {[llength $clocks] != 1} {
+    fail "$name is reached by [llength $clocks] clocks"
+    continue
+  }
+  set clock [get_property [lindex $clocks 0] full_name]
+  set value [latency $pin $clock]
+  if {$value eq ""} {
+    fail "$name has no clock arrival"
+    continue
+  }
+  set group $clock
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+    set group ${clock}_macro
+  }
+  dict lappend latencies $group [list $value $name]
+}
+
+# Every macro clock pin must be on the core_clk tree.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm clk]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    fail "[$inst getName]/clk is not connected"
+    continue
+  }
+  set pin [get_pins [$inst getName]/clk]
+  if {[llength [get_property $pin clocks]] == 0} {
+    fail "[$inst getName]/clk is reached by no clock"
+  }
+}
+
+proc summary {entries} {
+  set values [lsort -real -index 0 $entries]
+  set sum 0.0
+  foreach entry $values {
+    set sum [expr {$sum + [lindex $entry 0]}]
+  }
+  return [list [lindex $values 0] [lindex $values end] [expr {$sum / [llength $values]}]]
+}
+
+# CORE_CLK
+foreach group {core_clk core_clk_macro cap_clk} {
+  if {[llength [dict get $latencies $group]] == 0} {
+    fail "$group reaches no sequential clock pin"
+  }
+}
+if {$failures > 0} {
+  puts "ERROR $corner $failures pins could not be measured"
+  exit 1
+}
+
+lassign [summary [dict get $latencies core_clk]] early late mean
+lassign [summary [dict get $latencies core_clk_macro]] macro_early macro_late macro_mean
+set register_skew [expr {[lindex $late 0] - [lindex $early 0]}]
+set macro_skew [expr {[lindex $macro_late 0] - [lindex $macro_early 0]}]
+set all_late [expr {max([lindex $late 0], [lindex $macro_late 0])}]
+set all_early [expr {min([lindex $early 0], [lindex $macro_early 0])}]
+set total_skew [expr {$all_late - $all_early}]
+set lead [expr {$mean - $macro_mean}]
+
+puts [format "CLOCK %s core_clk registers %d insertion %.1f skew %.1f mean %.1f (earliest %s, latest %s)" \
+  $corner [llength [dict get $latencies core_clk]] [lindex $late 0] $register_skew $mean [lindex $early 1] [lindex $late 1]]
+puts [format "CLOCK %s core_clk macros %d insertion %.1f skew %.1f mean %.1f lead %.1f (earliest %s, latest %s)" \
+  $corner [llength [dict get $latencies core_clk_macro]] [lindex $macro_late 0] $macro_skew $macro_mean $lead \
+  [lindex $macro_early 1] [lindex $macro_late 1]]
+puts [format "CLOCK %s core_clk overall skew %.1f" $corner $total_skew]
+if {$all_late > $insertion_limit} {
+  fail [format "core_clk insertion %.1f ps over %.0f" $all_late $insertion_limit]
+}
+foreach {label value} [list registers $register_skew macros $macro_skew overall $total_skew] {
+  if {$value > $skew_limit} {
+    fail [format "core_clk skew over %s %.1f ps over %.0f" $label $value $skew_limit]
+  }
+}
+
+# CAP_CLK
+lassign [summary [dict get $latencies cap_clk]] early late mean
+puts [format "CLOCK %s cap_clk registers %d insertion %.1f skew %.1f mean %.1f" \
+  $corner [llength [dict get $latencies cap_clk]] [lindex $late 0] [expr {[lindex $late 0] - [lindex $early 0]}] $mean]
+if {[lindex $late 0] > $insertion_limit} {
+  fail [format "cap_clk insertion %.1f ps over %.0f" [lindex $late 0] $insertion_limit]
+}
+
+# CAPTURE LANES
+# Each lane bit feeds one flop per cap_clk edge. Its data-to-clock skew is the
+# clock latency at the flop less the data delay from the pin, and the nine
+# bits of a lane are compared per edge.
+for {set lane 0} {$lane < 4} {incr lane} {
+  set skews [dict create rise {} fall {}]
+  set slacks [dict create max {} min {}]
+  foreach port [get_ports [list cap_lane${lane}_data* cap_lane${lane}_valid]] {
+    # A later search frees the path ends, so their figures are copied first.
+    set found {}
+    foreach check {max min} {
+      foreach path [find_timing_paths -from $port -path_delay $check -group_path_count 8 -endpoint_path_count 1] {
+        set points [get_property $path points]
+        set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        lappend found [list $check [get_property $path endpoint] $data [get_property $path slack]]
+      }
+    }
+    set ends 0
+    foreach entry $found {
+      lassign $entry check endpoint data slack
+      set cell [get_cells -of_objects $endpoint]
+      set clock_pin ""
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "CLK"} {
+          set clock_pin $pin
+        }
+      }
+      if {$clock_pin eq ""} continue
+      set master [get_property $cell ref_name]
+      set edge [expr {[regexp {^(SDFL|DFFL)} $master] ? "fall" : "rise"}]
+      set clock [latency $clock_pin cap_clk]
+      if {$clock eq ""} {
+        fail "[get_full_name $clock_pin] has no cap_clk arrival"
+        continue
+      }
+      dict lappend slacks $check $slack
+      if {$check eq "max"} {
+        dict lappend skews $edge [expr {$clock - $data}]
+        incr ends
+      }
+    }
+    if {$ends == 0} {
+      fail "[get_full_name $port] reaches no capture flop"
+    }
+  }
+  set spread 0.0
+  foreach edge {rise fall} {
+    set values [lsort -real [dict get $skews $edge]]
+    if {[llength $values] != 9} {
+      fail "lane $lane has [llength $values] $edge-edge capture flops, not 9"
+      continue
+    }
+    set spread [expr {max($spread, [lindex $values end] - [lindex $values 0])}]
+  }
+  set setup [tcl::mathfunc::min {*}[concat [dict get $slacks max] 1e9]]
+  set hold [tcl::mathfunc::min {*}[concat [dict get $slacks min] 1e9]]
+  puts [format "LANE %s %d spread %.1f setup_slack %.1f hold_slack %.1f" $corner $lane $spread $setup $hold]
+  if {$spread > $lane_spread_limit} {
+    fail [format "lane %d skew spread %.1f ps over %.0f" $lane $spread $lane_spread_limit]
+  }
+}
+
+exit [expr {$failures > 0}]
