@@ -60,7 +60,7 @@ the flow run that covers the case.
      - minor
      - A full-scale error with equal I and Q wrapped in the first forward stage.
      - The error is limited to half scale and every butterfly output saturates.
-     - model test ``test_half_scale_butterfly``, bench ``fullscale``
+     - model test ``test_half_scale_butterfly_keeps_sign``, bench ``fullscale``
    * - DR-10
      - minor
      - The 84 um target macro could not stand above the capture strip in an 87.5 um quarter.
@@ -85,7 +85,7 @@ the flow run that covers the case.
      - serious
      - A unit whose clock gate was closed by the idle sequencer saw no edge during reset, so a write-valid bit could stay at its power-up value.
      - Every functional clock gate is held open while its domain's reset is active. The minimum reset length covers the gate latency.
-     - ``resets`` (random start state), gate-level runs from random and all-ones state
+     - ``resets``, Verilator runs from random initial state in the mutant check; the gate-level runs from random and all-ones state are not run yet
    * - R2-3
      - serious
      - A valid gap on all four lanes shifted later samples, so sums of different frame positions were averaged silently.
@@ -100,7 +100,7 @@ the flow run that covers the case.
      - serious
      - With a negative signed mean of the correlation sums, any noise peak passed the ratio test.
      - The peak is compared with the ratio times the mean of magnitudes and must be positive.
-     - model test ``test_negative_mean_rejected``, bench ``peaks``
+     - model test ``test_noise_peak_with_negative_mean_is_rejected``, bench ``peaks``
    * - R2-6
      - serious
      - A core reset in mid-frame left the pattern buffer counting beats, so the next frame was stored rotated.
