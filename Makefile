@@ -12,7 +12,8 @@ OPENROAD := openroad -no_init -exit
 TIMED := /usr/bin/time -v -o
 export BUILD
 
-.PHONY: synth floorplan scan pdn place report ir picture stitch cts clocks clean FORCE
+.PHONY: synth floorplan scan pdn place report ir picture stitch cts clocks shift_hold groute droute eco final gds views routed-picture \
+  signoff signoff-scripts targets scan-shift clean FORCE
 .SECONDEXPANSION:
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -25,10 +26,20 @@ ir: $(BUILD)/ir/ir.txt
 stitch: $(BUILD)/stitch/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
 clocks: $(BUILD)/cts/clocks.txt
+shift_hold: $(BUILD)/shift_hold/$(TOP).odb
+groute: $(BUILD)/groute/$(TOP).odb
+droute: $(BUILD)/droute/$(TOP).odb
+eco: $(BUILD)/eco/$(TOP).odb
+final: $(BUILD)/final/$(TOP).odb
+gds: $(BUILD)/final/$(TOP).gds
+views: $(BUILD)/views/$(TOP).lef
 picture: $(BUILD)/report/placed.png
+routed-picture: $(BUILD)/final/routed.png
 
 # STAGE INPUTS
-COMMON := flow/kit.tcl Makefile
+# The Makefile itself is left out, so that a new stage or target reruns
+# nothing that exists. A stage's recipe change goes into its script.
+COMMON := flow/kit.tcl
 inputs_synth := flow/synth.tcl $(COMMON) design.json $(RTL)
 inputs_floorplan := flow/floorplan.tcl flow/setup.tcl $(COMMON) $(BUILD)/synth/$(TOP).v
 inputs_scan := flow/scan.tcl flow/setup.tcl $(COMMON) $(BUILD)/floorplan/$(TOP).odb
@@ -37,6 +48,12 @@ inputs_place := flow/place.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(BUILD)/pdn
 inputs_ir := flow/ir.tcl $(COMMON) $(FUNC_SDC) $(BUILD)/place/$(TOP).odb
 inputs_stitch := flow/scan_stitch.tcl $(COMMON) $(BUILD)/place/$(TOP).odb
 inputs_cts := flow/cts.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(BUILD)/stitch/$(TOP).odb
+inputs_shift_hold := flow/shift_hold.tcl flow/setup.tcl $(COMMON) $(SHIFT_SDC) $(BUILD)/cts/$(TOP).odb
+inputs_groute := flow/groute.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(BUILD)/shift_hold/$(TOP).odb
+inputs_droute := flow/droute.tcl flow/setup.tcl $(COMMON) $(BUILD)/groute/$(TOP).odb
+inputs_eco := flow/eco.tcl flow/extract.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/droute/$(TOP).odb
+inputs_final := flow/final.tcl flow/setup.tcl $(COMMON) $(BUILD)/eco/$(TOP).odb
+inputs_views := flow/views.tcl flow/extract.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/final/$(TOP).odb
 inputs_report := flow/report.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/place/$(TOP).odb
 
 # CONTENT STAMPS
@@ -86,18 +103,106 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 	SDC=$(FUNC_SDC) $(TIMED) $(BUILD)/cts/time.txt $(OPENROAD) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 \
 	  || (tail -20 $(BUILD)/cts/cts.log; exit 1)
 
+$(BUILD)/shift_hold/$(TOP).odb: $(BUILD)/shift_hold/inputs.sha
+	SHIFT_SDC=$(SHIFT_SDC) $(OPENROAD) flow/shift_hold.tcl > $(BUILD)/shift_hold/shift_hold.log 2>&1 \
+	  || (tail -20 $(BUILD)/shift_hold/shift_hold.log; exit 1)
+
+$(BUILD)/groute/$(TOP).odb: $(BUILD)/groute/inputs.sha
+	SDC=$(FUNC_SDC) $(TIMED) $(BUILD)/groute/time.txt $(OPENROAD) flow/groute.tcl > $(BUILD)/groute/groute.log 2>&1 \
+	  || (tail -20 $(BUILD)/groute/groute.log; exit 1)
+
+$(BUILD)/droute/$(TOP).odb: $(BUILD)/droute/inputs.sha
+	$(TIMED) $(BUILD)/droute/time.txt $(OPENROAD) flow/droute.tcl > $(BUILD)/droute/droute.log 2>&1 \
+	  || (tail -20 $(BUILD)/droute/droute.log; exit 1)
+
+# Two rounds on the routed database: func (setup and hold), then shift (hold).
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
+	MODE=func SDC=$(FUNC_SDC) IN=$(BUILD)/droute/$(TOP).odb OUT=$(BUILD)/eco/func.odb \
+	  $(TIMED) $(BUILD)/eco/func_time.txt $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/func.log 2>&1 \
+	  || (tail -20 $(BUILD)/eco/func.log; exit 1)
+	MODE=shift SDC=$(SHIFT_SDC) IN=$(BUILD)/eco/func.odb OUT=$(BUILD)/eco/$(TOP).odb \
+	  $(TIMED) $(BUILD)/eco/shift_time.txt $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/shift.log 2>&1 \
+	  || (tail -20 $(BUILD)/eco/shift.log; exit 1)
+
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
+	$(OPENROAD) flow/final.tcl > $(BUILD)/final/final.log 2>&1 \
+	  || (tail -20 $(BUILD)/final/final.log; exit 1)
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
+	DEF=$(BUILD)/final/$(TOP).def GDS=$@.new klayout -zz -r flow/gds.py > $(BUILD)/final/gds.log 2>&1 \
+	  || (grep -v Warning $(BUILD)/final/gds.log | tail -20; exit 1)
+	mv $@.new $@
+
+$(BUILD)/views/$(TOP).lef: $(BUILD)/views/inputs.sha
+	$(OPENROAD) flow/views.tcl > $(BUILD)/views/views.log 2>&1 \
+	  || (tail -20 $(BUILD)/views/views.log; exit 1)
+
 $(BUILD)/cts/clocks.txt: $(BUILD)/cts/$(TOP).odb scripts/clock_report.tcl $(FUNC_SDC)
 	DB=$< SDC=$(FUNC_SDC) openroad -no_init -exit scripts/clock_report.tcl > $@.new 2>&1 \
 	  || (cat $@.new; exit 1)
 	mv $@.new $@
+
+$(BUILD)/final/routed.png: $(BUILD)/final/$(TOP).gds flow/picture.py
+	GDS=$< PNG=$@ klayout -zz -r flow/picture.py
 
 $(BUILD)/report/placed.png: $(BUILD)/place/$(TOP).odb flow/picture.py
 	@mkdir -p $(@D)
 	DEF=$(BUILD)/place/$(TOP).def PNG=$@ klayout -zz -r flow/picture.py
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/report $(BUILD)/ir $(BUILD)/stitch $(BUILD)/cts
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/report $(BUILD)/ir $(BUILD)/stitch $(BUILD)/cts \
+	  $(BUILD)/shift_hold $(BUILD)/groute $(BUILD)/droute $(BUILD)/eco $(BUILD)/final $(BUILD)/views
 
 FORCE:
 
 include ci.mk
+
+# SIGN-OFF
+# make signoff builds to GDS and the hand-off views, runs the project's own
+# checks and then the whole sign-off run. Each step runs even when an earlier
+# one failed; the last line counts them, and any failure fails the target.
+SIGNOFF_STEPS := signoff-clocks signoff-targets signoff-scan-shift signoff-xcheck signoff-faults signoff-run
+
+.PHONY: $(SIGNOFF_STEPS)
+
+signoff: gds views routed-picture
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "signoff: $$step failed"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Clock insertion, skew and the per-lane capture report at SS and FF, on the
+# routed database with the extracted parasitics of the hand-off views.
+signoff-clocks: $(BUILD)/final/$(TOP).odb $(BUILD)/views/$(TOP).lef
+	DB=$(BUILD)/final/$(TOP).odb SPEF=$(BUILD)/views/$(TOP).spef SDC=$(FUNC_SDC) \
+	  openroad -no_init -exit scripts/clock_report.tcl > $(BUILD)/final/clocks.txt 2>&1; \
+	  status=$$?; cat $(BUILD)/final/clocks.txt; test $$status -eq 0
+
+signoff-targets: $(BUILD)/final/$(TOP).odb
+	DB=$(BUILD)/final/$(TOP).odb OUTLINE=$(BUILD)/floorplan/outline.txt \
+	  openroad -no_init -exit scripts/targets.tcl > $(BUILD)/final/targets.txt 2>&1; \
+	  status=$$?; grep -E '^(TARGET|FAIL|ERROR)' $(BUILD)/final/targets.txt; test $$status -eq 0
+
+signoff-scan-shift: $(BUILD)/final/$(TOP).odb
+	python3 scripts/scan_shift.py $(BUILD)/final/$(TOP).v $(BUILD)/stitch/scan_chains.txt \
+	  --work $(BUILD)/scan_shift_final
+
+signoff-xcheck:
+	python3 scripts/reset_xcheck.py
+
+# Each project check must fail on its bad inputs.
+signoff-faults: $(BUILD)/final/$(TOP).odb
+	bash tests/faults/reset_xcheck_bad.sh
+	bash tests/faults/targets_bad.sh $(BUILD)/final/$(TOP).odb $(BUILD)/floorplan/outline.txt
+	bash tests/faults/clock_report_bad.sh $(BUILD)/final/$(TOP).odb
+	python3 tests/faults/scan_shift_bad.py $(BUILD)/final/$(TOP).v $(BUILD)/stitch/scan_chains.txt
+
+signoff-run: $(BUILD)/final/$(TOP).gds
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/full

@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := ci-model ci-function ci-flow ci-flow-check ci-early ci-floorplan ci-xcheck
+CI_STEPS := ci-model ci-function ci-flow ci-flow-check ci-early ci-floorplan ci-targets ci-xcheck
 SIGNOFF_CONFIG := signoff/seymouria_dpd.toml
 
 .PHONY: ci $(CI_STEPS)
@@ -44,6 +44,15 @@ ci-floorplan: place
 	! openroad -python -exit scripts/check_floorplan.py $(BUILD)/check/floorplan_bad.odb flow/setup.tcl flow/floorplan.tcl flow/scan_stitch.tcl \
 	  > $(BUILD)/check/floorplan_bad.log 2>&1
 	grep -q '^FAIL notch' $(BUILD)/check/floorplan_bad.log
+
+# Starting utilization over the L and SLVT share on the placed database, and
+# the same check on its two bad inputs.
+ci-targets: place
+	@mkdir -p $(BUILD)/check
+	DB=$(BUILD)/place/$(TOP).odb OUTLINE=$(BUILD)/floorplan/outline.txt \
+	  $(OPENROAD) scripts/targets.tcl > $(BUILD)/check/targets.log 2>&1; \
+	  status=$$?; grep -E '^(TARGET|FAIL|ERROR)' $(BUILD)/check/targets.log; test $$status -eq 0
+	bash tests/faults/targets_bad.sh $(BUILD)/place/$(TOP).odb $(BUILD)/floorplan/outline.txt
 
 ci-xcheck:
 	python3 scripts/reset_xcheck.py

@@ -164,4 +164,5 @@ Keep-outs and cells
   it. No supply shape reaches into it.
 - Tap cells (TAPCELL_ASAP7_75t_L) stand every 25 um in each row, with end
   caps at every row end. Rows stop 2 um short of every macro.
-- Signals route on M2 to M7 and clocks on M4 to M7.
+- Signals route on M2 to M7 and clock nets on M6 and M7, the two layers of
+  lowest resistance below the supply straps' M8 and M9 (runs/clock_tree.rst).

@@ -16,6 +16,13 @@ Clocks and resets
   side between lanes 1 and 2.
 - scan_clk (100 MHz) is used only with ``test_mode`` high. ``test_mode``
   must be static in mission mode.
+- ``scan_out[0..15]`` are driven by the last flop of each chain at all
+  times, so in mission mode they toggle with that flop (some chains end on
+  cap_clk FIFO words). They are read only by the tester with ``test_mode``
+  high and must not feed mission logic. ``scan_en`` must be low in mission
+  mode.
+- In test mode the reset pins bypass their synchronizers, so the tester
+  holds them steady through shift and capture.
 - core_rst_n and cap_rst_n are asynchronous, active low, and must each stay
   low for at least 16 core_clk cycles and 8 cap_clk cycles with both clocks
   running (16 ns at the nominal clocks).
@@ -56,6 +63,11 @@ exceptions are listed in ``doc/constraints.rst``.
 Hand-off views
 --------------
 
-GDS, LEF, Liberty, netlist, SPEF and SDC come from the routed database.
-The block has not been routed yet, so no views are handed off. The status
-of every target is kept in the README.
+``make views`` writes them from the final database into ``build/views/``:
+the abstract LEF, the netlist, SPEF from the kit's extraction rules, the
+constraints of both modes as the timer reads them, and a Liberty timing
+model at SS and at FF, each written in a session with only its own corner
+loaded. The Liberty models include the SDC's port driver (BUFx4) in each
+arc from an input. ``make gds`` streams the GDS; the fakeram macros stand in
+it as their LEF views, since the kit ships no layout for them. The status of
+every target, and the run that gave it, is kept in the README.

@@ -402,7 +402,11 @@ are both timed at scan_clk.
 
 core_clk enters on the top edge above the centre of the L, passes its clock
 mux and feeds a trunk toward the centroid of the L, with a clock gate
-(``dpd_clock_gate``, the kit's ICG) per unit. The fakeram clock pins are
+(``dpd_clock_gate``, the kit's ICG) per unit. In the layout the mux (sized
+to AO21x2) sits on the row nearest the pin, a BUFx24 beside it drives the
+trunk, and the tree builder makes the branches from SLVT BUFx12; each
+fakeram clock pin has a BUFx12 of its own fed from a tree net chosen for its
+arrival (runs/clock_tree.rst). The fakeram clock pins are
 hung on the register tree after the tree is built, about 30 ps early, which
 covers most of their 55 ps hold at the fast corner. The 80 ps skew budget is
 split into that 30 ps lead and 50 ps among the registers. Hold buffers at
@@ -513,3 +517,14 @@ move by a pair from run to run. The bench therefore checks bit-exactly the
 results that do not depend on it (the aligned capture, error and drive
 frame), and checks the correlation against its own reference for the
 rotation that it reads back.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 27443d8 (CORR_LAGS = 8), the RTL from which
+the routed block is built. Commits after it have not changed ``rtl/``.
+A later RTL change needs a reason from a report, a review case or a failing
+test, named in its commit message, and the outline then joins the locked
+targets. No report of the first full pass (clock report, capture lane
+report, placement targets, scan shift simulation, sign-off run) has called
+for an RTL change.

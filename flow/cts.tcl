@@ -18,11 +18,29 @@ proc center {object} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# NAMES
+# Verilog allows no net and instance of one name in one scope, and the scan
+# enable tree of the placement stage named each buffer and its output net
+# alike (547 of them). Such nets take a "_net" suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "$renamed nets renamed apart from their driving instances"
+
 # CLOCK MUXES
-# Synthesis flattened each dpd_clock_mux into one AO21 whose A2 input is the
-# clock pin. Global placement pulled both into the core, so each is moved
-# beside its pin, one row inside the core, and legalized from there.
+# Synthesis flattened each dpd_clock_mux into one AO21x1, whose A2 input is
+# the clock pin, and global placement pulled both into the core. A trial tree
+# read 135 ps from the core_clk pin to the mux output that way: the port drove
+# 90 um of wire and the AO21x1 a 100 ps slew. Each mux is therefore sized up to
+# AO21x2 in SLVT, placed on the row and site nearest its pin, legalized and
+# fixed there (FIRM), so that no later step moves it back into the core.
 set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set mux_master [$db findMaster AO21x2_ASAP7_75t_SL]
 set clock_muxes {}
 foreach port {core_clk cap_clk} {
   set pin [$block findBTerm $port]
@@ -31,15 +49,49 @@ foreach port {core_clk cap_clk} {
     error "$port should feed exactly its clock mux, found [llength $loads] loads"
   }
   set mux [[lindex $loads 0] getInst]
-  lassign [center $pin] x y
-  set x [expr {max([$core xMin], min($x, [$core xMax] - [[$mux getMaster] getWidth]))}]
-  set y [expr {max([$core yMin], min($y - $row_height, [$core yMax] - $row_height))}]
-  $mux setLocation $x $y
+  $mux swapMaster $mux_master
+  lassign [center $pin] pin_x pin_y
+  set width [$mux_master getWidth]
+  set best_row ""
+  set best_distance 1e30
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < $width} continue
+    set row_x [expr {max([$box xMin], min($pin_x, [$box xMax] - $width))}]
+    set row_x [expr {[$box xMin] + (($row_x - [$box xMin]) / $site_width) * $site_width}]
+    set distance [expr {abs($row_x - $pin_x) + abs([$box yMin] - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_row $row
+      set x $row_x
+    }
+  }
+  if {$best_row eq ""} {
+    error "no row can take the $port clock mux"
+  }
+  set box [$best_row getBBox]
+  $mux setOrient [$best_row getOrient]
+  $mux setLocation $x [$box yMin]
   $mux setPlacementStatus PLACED
   lappend clock_muxes $mux
-  puts "clock mux [$mux getName] for $port placed at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+  puts "clock mux [$mux getName] for $port placed at [expr {$x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]"
 }
+
+# CLOCK GATES
+# The per-unit ICGx1 in RVT drives a whole gated subtree. It is sized to
+# ICGx4 in SLVT, which shortens the gated branches by about 20 ps in a trial.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+# Legalization moves each mux the least way off a tap cell, and fixes it then.
 detailed_placement
+foreach mux $clock_muxes {
+  $mux setPlacementStatus FIRM
+  puts "clock mux [$mux getName] legalized at [$mux getLocation]"
+}
 estimate_parasitics -placement
 
 # SCAN CLOCK BRANCH
@@ -68,28 +120,70 @@ puts "[llength $macro_pins] macro clock pins taken off the tree"
 # TREE
 # Without -apply_ndr none, repair_timing later stops with ODB-0445. The kit
 # LEFs have no CKINVDC cell, which the tree builder takes for dummy loads.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+# In trials on an earlier, larger placement, SLVT buffers and the larger clock
+# gates took the latest register from 500 to 423 ps, and the larger mux to
+# 372 ps while it still sat in the core.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable -dont_use_dummy_load -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+
+# TRUNK DRIVER
+# The tree builder puts its root buffers at the centroid of the sinks, about
+# 90 um below the core_clk mux, so the AO21x2 drove that trunk wire itself:
+# 84 ps of slew at SS, and 61 ps in the first root buffer. A BUFx24 beside
+# the mux now drives the trunk.
+set root_net [$block findNet core_root_clk]
+set mux_output [$root_net getFirstOutput]
+set trunk_buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] core_clk_trunk_buffer]
+set trunk_net [odb::dbNet_create $block core_clk_trunk]
+$trunk_net setSigType CLOCK
+foreach iterm [$root_net getITerms] {
+  if {$iterm eq $mux_output} continue
+  $iterm disconnect
+  $iterm connect $trunk_net
+}
+[$trunk_buffer findITerm A] connect $root_net
+[$trunk_buffer findITerm Y] connect $trunk_net
+set mux [$mux_output getInst]
+lassign [$mux getLocation] mux_x mux_y
+$trunk_buffer setLocation $mux_x [expr {$mux_y - $row_height}]
+$trunk_buffer setPlacementStatus PLACED
+detailed_placement
+$trunk_buffer setPlacementStatus FIRM
+puts "trunk buffer at [$trunk_buffer getLocation]"
 estimate_parasitics -placement
 
 # MACRO CLOCK LEAD
-# Each macro pin joins the tree net whose estimated arrival at the pin lies
-# nearest 30 ps before the mean register arrival. The lead covers most of the
-# 55 ps hold of the fakeram inputs at the fast corner. Only nets on the
-# ungated path from the macro's former net are candidates, and the estimate
-# adds the Elmore delay of a straight M5 wire.
+# Each fakeram clock pin (25 fF) gets two buffers of its own: a feeder beside
+# the driver of the tree net that it taps, and a BUFx12 beside the pin, with
+# the wire between them. The tapped net thus takes only the feeder's input
+# pin, however far the macro lies. The tap is the tree net that brings the
+# macro's clock nearest 30 ps before the mean register arrival. The lead
+# covers most of the 55 ps hold of the fakeram inputs at the fast corner.
+# Candidates are ranked by the arrival at their driver, the two buffers and
+# the Elmore delay of a straight M5 wire, and up to three are tried with the
+# timer, which reads the arrival at the macro pin itself.
+# Trials: pins hung straight on tree nets, chosen by estimate, were clocked
+# up to 105 ps later than estimated. One buffer at the pin, on nets within
+# 40 um, left the macros at the top edge on leaf nets, 45 to 60 ps after the
+# mean; with a reach of 120 um, that one buffer's long input wire loaded upper
+# tree levels and delayed their registers by up to 40 ps.
 set macro_lead 30.0
+set macro_reach 150.0
+set macro_tries 3
+set buffer_estimate 55.0
 set wire_ohm_per_um 19.0
 set wire_ff_per_um 0.2
+set macro_buffer_master [$db findMaster BUFx12_ASAP7_75t_SL]
 
 set register_sum 0.0
 set register_count 0
 foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival < -1e20} continue
+  if {$arrival eq "" || abs($arrival) > 1e20} continue
   set register_sum [expr {$register_sum + $arrival}]
   incr register_count
 }
@@ -100,6 +194,7 @@ set register_mean [expr {$register_sum / $register_count}]
 set target [expr {$register_mean - $macro_lead}]
 puts [format "mean register clock arrival %.1f ps, macro target %.1f ps" $register_mean $target]
 
+# Nets of the ungated register tree below the core clock mux.
 proc tree_nets {root} {
   set nets [list $root]
   set frontier [list $root]
@@ -122,41 +217,186 @@ proc tree_nets {root} {
   return $nets
 }
 
-set candidates {}
-foreach {pin_and_net} $macro_pins {
+proc pin_arrival {inst_name pin_name} {
+  set arrival [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]
+  if {$arrival eq "" || abs($arrival) > 1e20} {
+    return 1e9
+  }
+  return $arrival
+}
+
+set tree {}
+foreach pin_and_net $macro_pins {
   lassign $pin_and_net clock_pin net_name
-  if {![dict exists $candidates $net_name]} {
-    set nets {}
-    foreach net [tree_nets [$block findNet $net_name]] {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-      set arrival [get_property $driver_pin arrival_max_rise]
-      lappend nets [list $net [center [$driver getInst]] $arrival]
-    }
-    dict set candidates $net_name $nets
+  if {[dict exists $tree $net_name]} continue
+  set nets {}
+  foreach net [tree_nets [$block findNet $net_name]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lappend nets [list $net [center [$driver getInst]] \
+      [pin_arrival [[$driver getInst] getName] [[$driver getMTerm] getName]]]
   }
-  lassign [center [$clock_pin getInst]] macro_x macro_y
+  dict set tree $net_name $nets
+}
+
+# Moves a feeder onto a candidate: its input on the tree net, the cell at the
+# net's driver.
+proc tap {feeder candidate} {
+  lassign $candidate error net length estimate location
+  set input [$feeder findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  $feeder setLocation {*}$location
+}
+
+set macro_count 0
+set macros {}
+foreach pin_and_net $macro_pins {
+  lassign $pin_and_net clock_pin net_name
+  set macro [$clock_pin getInst]
   set pin_box [$clock_pin getBBox]
-  set macro_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set macro_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_error 1e30
-  foreach candidate [dict get $candidates $net_name] {
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  incr macro_count
+  set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$macro_count]
+  set leaf [odb::dbNet_create $block macro_clock_$macro_count]
+  $leaf setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf
+  $clock_pin connect $leaf
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+
+  set feeder [odb::dbInst_create $block $macro_buffer_master macro_clock_feeder_$macro_count]
+  set feed [odb::dbNet_create $block macro_clock_feed_$macro_count]
+  $feed setSigType CLOCK
+  [$feeder findITerm Y] connect $feed
+  [$buffer findITerm A] connect $feed
+  $feeder setPlacementStatus PLACED
+
+  set ranked {}
+  foreach candidate [dict get $tree $net_name] {
     lassign $candidate net location arrival
-    set length [expr {(abs([lindex $location 0] - $macro_x) + abs([lindex $location 1] - $macro_y)) / double($dbu)}]
+    set length [expr {(abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)) / double($dbu)}]
     set wire [expr {0.5 * $wire_ohm_per_um * $wire_ff_per_um * $length * $length * 1e-3}]
-    set estimate [expr {$arrival + $wire}]
-    if {abs($estimate - $target) < $best_error} {
-      set best_error [expr {abs($estimate - $target)}]
-      set best [list $net $estimate $length]
+    set estimate [expr {$arrival + $buffer_estimate + $wire}]
+    if {$length <= $macro_reach} {
+      lappend ranked [list [expr {abs($estimate - $target)}] $net $length $estimate $location]
     }
   }
-  lassign $best net estimate length
-  $clock_pin connect $net
-  puts [format "%-24s on %-28s %6.1f um, estimated %.1f ps" [[$clock_pin getInst] getName] [$net getName] $length $estimate]
+  if {[llength $ranked] == 0} {
+    error "no tree net is driven within $macro_reach um of [$macro getName]/clk"
+  }
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_tries - 1}]]
+  tap $feeder [lindex $ranked 0]
+  lappend macros [list $macro $feeder $ranked]
+}
+
+# The timer reads every macro's clock once a pass. A macro more than 10 ps off
+# the target moves to its next candidate, and keeps the best one read.
+set macro_tolerance 10.0
+set best [dict create]
+set index [dict create]
+for {set pass 0} {$pass < $macro_tries} {incr pass} {
+  estimate_parasitics -placement
+  set moved 0
+  foreach entry $macros {
+    lassign $entry macro feeder ranked
+    set name [$macro getName]
+    if {![dict exists $index $name]} {
+      dict set index $name 0
+    }
+    set current [lindex $ranked [dict get $index $name]]
+    set arrival [pin_arrival $name clk]
+    if {![dict exists $best $name] || abs($arrival - $target) < abs([lindex [dict get $best $name] 0] - $target)} {
+      dict set best $name [list $arrival $current]
+    }
+    set next [expr {[dict get $index $name] + 1}]
+    if {abs($arrival - $target) > $macro_tolerance && $next < [llength $ranked]} {
+      tap $feeder [lindex $ranked $next]
+      dict set index $name $next
+      incr moved
+    }
+  }
+  if {$moved == 0} break
+}
+foreach entry $macros {
+  lassign $entry macro feeder ranked
+  lassign [dict get $best [$macro getName]] arrival candidate
+  tap $feeder $candidate
+  lassign $candidate error net length estimate
+  puts [format "%-24s fed from %-40s %5.1f um, clock %.1f ps (estimate %.1f)" \
+    [$macro getName] [$net getName] $length $arrival $estimate]
 }
 detailed_placement
+estimate_parasitics -placement
+foreach entry $macros {
+  set name [[lindex $entry 0] getName]
+  puts [format "%-24s clock after legalization %.1f ps" $name [pin_arrival $name clk]]
+}
+
+# CLOCK PIN SLEW
+# Sign-off holds the slew at every register clock pin to 60 ps at the typical
+# corner. A first routed layout had 16 pins at 63 to 65 ps, all drive output
+# registers on one leaf net of the drive branch, whose builder left it without
+# leaf buffers; the slew there was set by the wire and barely differed
+# between corners. Each clock net whose sinks read over 50 ps here gets a
+# stronger driver, BUFx16f and then BUFx24, for up to three passes.
+set slew_limit 50.0
+set upsize {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $slew_limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict set drivers [[$driver getInst] getName] [$driver getInst]
+  }
+  set sized 0
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    set next [lsearch -exact $upsize $master]
+    if {$next < 0 || $next + 1 >= [llength $upsize]} continue
+    $inst swapMaster [$db findMaster [lindex $upsize [expr {$next + 1}]]]
+    incr sized
+  }
+  puts "clock slew pass $pass: [dict size $drivers] drivers over $slew_limit ps, $sized sized up"
+  if {$sized == 0} break
+  estimate_parasitics -placement
+}
+
+# CAPTURE LANES
+# Each lane bit passes its input buffer and one AND3 gate to its two capture
+# flops. The valid bit's gate also drives a longer wire, and with AND3x1 in
+# RVT its data arrived about 50 ps after the data bits: lane 2 read 57 ps of
+# data-to-clock spread at SS against the limit of 40. Every lane gate is
+# therefore an AND3x2 in SLVT (the same trial read 23 ps at most).
+set lane_gates 0
+foreach bterm [$block getBTerms] {
+  if {![string match cap_lane* [$bterm getName]]} continue
+  foreach input [[$bterm getNet] getITerms] {
+    set output [[[$input getInst] findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {![$load isInputSignal]} continue
+      set gate [$load getInst]
+      set name [[$gate getMaster] getName]
+      if {![regsub {x[0-9p]+_ASAP7_75t_(L|R|SL)$} $name {x2_ASAP7_75t_SL} sized] || [$db findMaster $sized] eq "NULL"} {
+        error "lane gate [$gate getName] ($name) has no x2 SLVT size"
+      }
+      $gate swapMaster [$db findMaster $sized]
+      incr lane_gates
+    }
+  }
+}
+puts "$lane_gates capture lane gates sized"
+if {$lane_gates != 36} {
+  error "36 capture lane gates expected (4 lanes of 9 bits), found $lane_gates"
+}
 estimate_parasitics -placement
 
 report_clock_skew -setup

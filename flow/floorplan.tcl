@@ -202,8 +202,13 @@ put_pairs capture $capture_left [expr {$core_top - $h64}] $pair_channel
 set error_channel [expr {floor(($notch_x - $core_left - 8 * $w64) / 4 / 0.054) * 0.054}]
 put_pairs error $core_left $core_bottom $error_channel
 
-# Twiddles above the last error macro, flush with the notch side
-put_macro twiddle 0 [expr {$notch_x - $w32}] [expr {$core_bottom + $h64}] R0
+# Twiddles above the last error macro, flush with the notch side. A gap of
+# 2.16 um (8 rows, 45 M4 tracks, so the pins stay on track) lies between
+# them: abutted, the twiddle macro's lowest M4 pin (rdata[0]) sat
+# on the error macro's top edge, and its access wire broke the M4 spacing to
+# that macro's obstruction (the only marker left by the first detailed route).
+set twiddle_gap 2.16
+put_macro twiddle 0 [expr {$notch_x - $w32}] [expr {$core_bottom + $h64 + $twiddle_gap}] R0
 close $macro_report
 
 # PINS

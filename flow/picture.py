@@ -1,3 +1,15 @@
+"""Draws a layout picture with KLayout.
+
+    DEF=... PNG=... klayout -zz -r flow/picture.py   placed database: cells by
+                                                     threshold voltage
+    GDS=... PNG=... klayout -zz -r flow/picture.py   routed GDS: wiring on M2
+                                                     to M7, M9 supply straps
+
+Layer numbers of the GDS are those of the kit's KLayout layer map
+(flow/gds.py). A DEF is read with the kit's LEFs, whose layers KLayout
+numbers in reading order.
+"""
+
 import os
 
 import pya
@@ -13,9 +25,8 @@ lefs = [
     "fakeram7_256x32.lef",
 ]
 
-# LAYERS
-# Cells are coloured by threshold voltage through their implant layers.
-shown = [
+# LAYERS: source, fill, frame, dither pattern
+placed = [
     ("32/0", 0x606060, 0x808080, 2),   # placement blockage over the notch
     ("31/0", 0x404040, 0xc0c0c0, 1),   # die and cell outlines
     ("1/3", 0x2e7d32, 0x2e7d32, 0),    # LVT
@@ -26,13 +37,27 @@ shown = [
     ("18/2", 0xffffff, 0xffffff, 0),   # M4 pins
     ("20/2", 0xffffff, 0xffffff, 0),   # M5 pins
 ]
-
-options = pya.LoadLayoutOptions()
-options.lefdef_config.macro_resolution_mode = 1
-options.lefdef_config.lef_files = [platform + name for name in lefs]
+routed = [
+    ("235/0", 0x404040, 0x909090, 1),  # die, macro and cell outlines
+    ("20/0", 0x303060, 0x303060, 0),   # M2
+    ("30/0", 0x305030, 0x305030, 0),   # M3
+    ("40/0", 0x3070c0, 0x3070c0, 0),   # M4
+    ("50/0", 0x40a040, 0x40a040, 0),   # M5
+    ("60/0", 0xd09020, 0xd09020, 0),   # M6
+    ("70/0", 0xd04040, 0xd04040, 0),   # M7
+    ("90/0", 0x8040a0, 0x8040a0, 5),   # M9 supply straps
+]
 
 view = pya.LayoutView()
-view.load_layout(os.environ["DEF"], options, True)
+if "GDS" in os.environ:
+    view.load_layout(os.environ["GDS"], True)
+    shown = routed
+else:
+    options = pya.LoadLayoutOptions()
+    options.lefdef_config.macro_resolution_mode = 1
+    options.lefdef_config.lef_files = [platform + name for name in lefs]
+    view.load_layout(os.environ["DEF"], options, True)
+    shown = placed
 view.clear_layers()
 for source, fill, frame, pattern in shown:
     node = pya.LayerPropertiesNode()

@@ -42,7 +42,7 @@ if {[catch {
     read_liberty $lib
   }
   source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer M6
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
@@ -66,11 +66,19 @@ proc latency {pin clock} {
   if {$arrival eq "" || abs($arrival) > 1e20} {
     return ""
   }
-  return [expr {$arrival - [[sta::find_clock $clock] time $edge]}]
+  # The clock object gives its edge times in seconds; the arrivals are in the
+  # SDC's unit (ps). A first version left the seconds unconverted, so the
+  # falling edge (1e-9) was not taken off.
+  set waveform [[sta::find_clock $clock] waveform]
+  set edge_time [sta::time_sta_ui [lindex $waveform [expr {$edge eq "rise" ? 0 : 1}]]]
+  return [expr {$arrival - $edge_time}]
 }
 
 set latencies [dict create core_clk {} core_clk_macro {} cap_clk {}]
 foreach pin [all_registers -clock_pins] {
+  # Clock gates are tree cells, not registers: their clock pins lead the
+  # registers by the gated branch's delay by design.
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
   set clocks [get_property $pin clocks]
   set name [get_full_name $pin]
   if {[llength $clocks] != 1} {

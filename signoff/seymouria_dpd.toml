@@ -15,6 +15,47 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# CLOCK DOMAIN CROSSINGS
+# core_clk and cap_clk are asynchronous (the plan's Clocking section), and so
+# are both reset pins.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.capture_level", "u_capture.gen_lane[*].fifo.gen_pointer_sync[*].read_pointer_sync.d", "u_capture.gen_lane[*].fifo.gen_pointer_sync[*].write_pointer_sync.d", "u_capture.gen_lane[*].valid_sync.d"]
+reason = "capture start level into cap_clk; Gray-coded FIFO read and write pointers, one bit a synchronizer; lane valid levels into core_clk; each a dpd_sync of two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_cap_sync.stage_flop[*].flop", "u_core_reset_sync.stage_flop[*].flop"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized into each domain by a dpd_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["cap_rst_n"]
+to = ["u_cap_reset_core_sync.stage_flop[*].flop", "u_cap_reset_sync.stage_flop[*].flop"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized into each domain by a dpd_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cap_rst_n"]
+modes = ["shift"]
+reason = "in test_mode the reset pins bypass their synchronizers (the plan's Resets section) and reach registers and clock gate enables directly; the tester holds them steady through shift and capture"
+
+[[crossing]]
+scheme = "other"
+from = ["u_capture.gen_lane[*].fifo.entry"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "a chain that ends on a cap_clk FIFO word drives its scan_out port; in the func mode scan_out carries no function and, as the integration notes state, is read only by the tester in test mode"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.gen_lane[*].fifo.entry"]
+reason = "capture FIFO words, written in cap_clk and read in core_clk only at entries that the synchronized Gray write pointer has passed"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]

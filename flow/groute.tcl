@@ -1,0 +1,57 @@
+source [file dirname [info script]]/kit.tcl
+
+set top seymouria_dpd
+set out $::env(BUILD)/groute
+file mkdir $out
+
+read_db $::env(BUILD)/shift_hold/$top.odb
+source [file dirname [info script]]/setup.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+# Signals use M2 to M7 and the clock tree M6 and M7 (flow/setup.tcl). A quarter
+# of each layer's tracks is held back for the detailed router, as the kit's
+# own setting does.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt \
+  -allow_congestion -verbose
+estimate_parasitics -global_routing
+
+puts "BEFORE REPAIR"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+# REPAIR ON GLOBAL ROUTES
+# The routed wires replace the placement estimate. The changed and new cells
+# are routed again incrementally. A first trial ended at -34 ps of setup after
+# one round, since hold buffers, legalization and the new routes moved paths
+# that setup repair had closed; a second round takes up what the first left.
+foreach round {1 2} {
+  global_route -start_incremental
+  # Slew and capacitance keep a margin for the routed wires: a first routed
+  # layout had 75 pins over the 320 ps slew limit at SS.
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/congestion_round$round.rpt
+  estimate_parasitics -global_routing
+  puts "ROUND $round"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+puts "AFTER REPAIR"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+global_connect
+write_db $out/$top.odb
