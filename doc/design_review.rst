@@ -50,7 +50,7 @@ the flow run that covers the case.
      - serious
      - DDR hold at the slow corner failed with the plan's own 350 ps insertion and 40 ps data delay.
      - The cap_clk insertion at the capture flops may exceed the pin-to-flop data delay by at most 250 ps. Lane flops sit beside the cap_clk pin.
-     - per-lane capture report at SS and FF (after the clock tree)
+     - per-lane capture report at SS and FF in ``scripts/clock_report.tcl``, run by ``make signoff`` on the routed layout (runs/clock_tree.rst)
    * - DR-8
      - minor
      - The 128-bit macros have no write mask, so bins loaded in natural order overwrote each other in one coefficient word.
@@ -70,7 +70,7 @@ the flow run that covers the case.
      - minor
      - An early macro clock of 20 to 40 ps left too little of the 80 ps skew for gated branches.
      - The skew budget is split into a 30 ps macro lead and 50 ps among registers, with hold buffers at the macro inputs as the fallback.
-     - clock report after the tree (insertion and skew)
+     - ``scripts/clock_report.tcl`` on the routed layout (insertion, skew, macro lead; runs/clock_tree.rst)
    * - DR-12
      - minor
      - The cell area estimate implied 0.087 um2 per cell.
@@ -85,7 +85,7 @@ the flow run that covers the case.
      - serious
      - A unit whose clock gate was closed by the idle sequencer saw no edge during reset, so a write-valid bit could stay at its power-up value.
      - Every functional clock gate is held open while its domain's reset is active. The minimum reset length covers the gate latency.
-     - ``resets``, Verilator runs from random initial state in the mutant check; the gate-level runs from random and all-ones state are not run yet
+     - ``resets``, Verilator runs from random initial state in the mutant check, and the sign-off gate-level runs from three random starts and all ones (passed in signoff-learn and signoff-route1, runs/signoff_runs.rst)
    * - R2-3
      - serious
      - A valid gap on all four lanes shifted later samples, so sums of different frame positions were averaged silently.

@@ -112,6 +112,22 @@ survivors were read against the RTL and are not visible at the ports:
 The four-state reset check (``scripts/reset_xcheck.py``) does not catch a
 missing reset of the sequencer's state register, because Icarus takes the
 ``default`` branch of a case on an unknown state and so recovers in
-simulation. The gate-level runs of the sign-off command, from random and
-all-ones states, are the check for that register. They have not been run
-yet.
+simulation. The gate-level runs of the sign-off command (the bench on the
+synthesized and the final netlist, from three random starts and from all
+ones) are the check for that register. They passed, 24 of 24 items, in the
+sign-off runs signoff-learn and signoff-route1 (runs/signoff_runs.rst).
+
+Scan
+----
+
+``scripts/scan_shift.py`` simulates the final netlist in Icarus, with cell
+models that Yosys writes from the kit's Liberty: test mode and scan enable
+high, a random bit stream on each of the 16 scan inputs for as many cycles
+as the longest chain needs plus 32. Every scan output must give its input
+stream back after its chain's length, with the chain's inversions, and in
+each of the last 32 cycles every flop must hold the bit that the stitch
+stage's chain file puts there. A scan flop on no chain fails it too.
+``tests/faults/scan_shift_bad.py`` swaps two flops' scan inputs, ties one to
+0 and misorders the chain file, and each must fail. ``make signoff`` runs
+both on the final netlist. The shift mode's timing (scan_clk at 100 MHz
+through both clock muxes, scan enable free) is part of the sign-off run.
