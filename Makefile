@@ -129,9 +129,9 @@ $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
 	  || (tail -20 $(BUILD)/final/final.log; exit 1)
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
-	DEF=$(BUILD)/final/$(TOP).def GDS=$@.new klayout -zz -r flow/gds.py > $(BUILD)/final/gds.log 2>&1 \
+	DEF=$(BUILD)/final/$(TOP).def GDS=$(BUILD)/final/$(TOP).new.gds klayout -zz -r flow/gds.py > $(BUILD)/final/gds.log 2>&1 \
 	  || (grep -v Warning $(BUILD)/final/gds.log | tail -20; exit 1)
-	mv $@.new $@
+	mv $(BUILD)/final/$(TOP).new.gds $@
 
 $(BUILD)/views/$(TOP).lef: $(BUILD)/views/inputs.sha
 	$(OPENROAD) flow/views.tcl > $(BUILD)/views/views.log 2>&1 \
@@ -204,5 +204,6 @@ signoff-faults: $(BUILD)/final/$(TOP).odb
 	bash tests/faults/clock_report_bad.sh $(BUILD)/final/$(TOP).odb
 	python3 tests/faults/scan_shift_bad.py $(BUILD)/final/$(TOP).v $(BUILD)/stitch/scan_chains.txt
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 signoff-run: $(BUILD)/final/$(TOP).gds
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full

@@ -47,11 +47,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The global router follows every netlist change from here on; without it a
+# trial crashed in the router's callback on the first cell swap.
+global_route -start_incremental
+# The shift session routes the whole block again, which moved setup by up to
+# 33 ps and hold by 15 ps in a trial, so both repairs keep margins for it.
 if {$mode eq "func"} {
-  repair_design
-  repair_timing -setup -repair_tns 100
+  repair_design -slew_margin 35 -cap_margin 20
+  repair_timing -setup -setup_margin 25 -repair_tns 100
 }
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 15
 
 # LEGALIZATION
 # Only new and resized cells may move: every other cell is locked for the
@@ -93,6 +98,7 @@ dict for {name net} $nets {
   }
 }
 puts "ECO $mode: $changed cells new, resized or moved, [dict size $nets] nets unrouted"
+global_route -end_incremental -allow_congestion -congestion_report_file $out/eco_${mode}_incremental.rpt
 global_connect
 
 if {$mode eq "func"} {
@@ -104,8 +110,8 @@ if {$mode eq "func"} {
 }
 
 # ROUTING
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $out/eco_congestion.rpt -verbose
+# Every signal wire is taken off, and the block is routed again, globally and
+# in detail.
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
   set wire [$net getWire]
@@ -113,9 +119,14 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $out/eco_congestion.rpt -verbose
 detailed_route -output_drc $out/eco_drc.rpt -verbose 1
 check_antennas -report_file $out/eco_antenna.rpt
 global_connect
+# The database is written before the extraction, which drops the router's
+# patches: a trial that wrote it after lost six M2 shapes from its GDS.
+write_db $::env(OUT)
 
 extract
 puts "ECO $mode AFTER"
@@ -123,5 +134,3 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
-
-write_db $::env(OUT)

@@ -32,11 +32,13 @@ report_tns -min
 # that setup repair had closed; a second round takes up what the first left.
 foreach round {1 2} {
   global_route -start_incremental
-  # Slew and capacitance keep a margin for the routed wires: a first routed
-  # layout had 75 pins over the 320 ps slew limit at SS.
-  repair_design -slew_margin 20 -cap_margin 10
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 10
+  # Slew, capacitance, setup and hold keep margins for the routed wires. With
+  # margins of 20% on slew and none on setup, routed layouts had 75 to 78
+  # pins over the 320 ps slew limit at SS, and setup read 13.5 ps worse than
+  # at global route; hold with a 10 ps margin came out 3 ps short.
+  repair_design -slew_margin 35 -cap_margin 20
+  repair_timing -setup -setup_margin 25 -repair_tns 100
+  repair_timing -hold -hold_margin 15
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/congestion_round$round.rpt
   estimate_parasitics -global_routing
