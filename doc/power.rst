@@ -168,3 +168,31 @@ Elsewhere the drop stays within the model's 10 mV. The figures are
 estimates, because the fakeram power is an allowance and the activity is
 assumed. The drop is measured again after the clock tree is built and
 judged at sign-off with the workload's own activity.
+
+Sign-off analysis
+-----------------
+
+The sign-off command's ir check runs the workload on the final netlist with
+extracted parasitics, takes the power of each instance at the typical
+corner, and solves the static drop with the grid fed over the block's M9
+pins (the chip's bump pattern is not known here, so no feed points are
+given, and the figure is the block's own drop).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - power
+     - worst static drop
+   * - signoff-route1
+     - 131.3 mW (macros 113.3 mW, clock 8.4 mW, leakage 2.7 mW)
+     - 1.68% (11.8 mV)
+   * - signoff-route2
+     - 131.1 mW (clock 8.2 mW, leakage 2.7 mW)
+     - 1.70% (11.9 mV)
+   * - signoff-route3 (final layout)
+     - 131.3 mW (clock 8.3 mW, leakage 2.7 mW)
+     - 1.70% (11.9 mV)
+
+All are within the 3% limit. The fakeram power is the allowance that the
+specification gives, so power and drop near the macros are estimates.

@@ -87,7 +87,15 @@ All on the stitched database of the CORR_LAGS 8 placement (7,960 flops).
    * - cts-6
      - capture lane gates sized to AND3x2 SLVT; nets renamed apart from
        instances of the same name
-     - see below
+     - routed with clock nets on M4 to M7 (route-1): 375.9 ps insertion
+       and 101.2 ps register skew at SS from the routed SPEF, against 72.5
+       ps estimated; one level-5 net took 59 ps of wire delay and 178 ps
+       of slew to its far leaf buffer
+   * - cts-7
+     - floorplan with the twiddle gap, re-placed; clock nets on M6 and M7
+       and estimated there; clock pin slew pass (no driver over 50 ps)
+     - mean register arrival 296.7 ps estimated; macros 266 to 310 ps
+       against a 266.7 ps target; 2,049 hold buffers; the final tree
 
 The lane spread of cts-5 came from the valid bit: its AND3x1 drove 6.6 fF,
 and its data arrived about 50 ps after the data bits (105.7 ps against
@@ -97,3 +105,54 @@ on the cts-5 database read at most 23.3 ps at SS and 14.3 ps at FF.
 The name clash: the scan enable tree of the placement stage gave each buffer
 and its output net one name. Icarus refused the written netlist (547
 duplicate declarations) in the scan shift simulation of a trial netlist.
+
+The final tree (cts-7, routed as route-3)
+-----------------------------------------
+
+``scripts/clock_report.tcl`` on the final database (route-3, after the
+second ECO stage) with the SPEF of ``flow/views.tcl``, run by ``make
+signoff-clocks``, one corner a session. Limits: insertion 350 ps, skew
+80 ps, lane spread 40 ps. The same report on route-2 read 354.1 ps, 85.9 ps
+and 97.4 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - core_clk insertion, latest register
+     - 359.2 ps (over the limit)
+     - 255.2 ps
+   * - core_clk register skew (7,204 registers)
+     - 81.4 ps (over the limit)
+     - 72.6 ps
+   * - core_clk macro skew (20 macros)
+     - 55.0 ps
+     - 41.4 ps
+   * - macro lead (mean register less mean macro arrival)
+     - 22.8 ps
+     - 14.0 ps
+   * - core_clk skew over registers and macros
+     - 93.1 ps (over the limit)
+     - 77.3 ps
+   * - cap_clk insertion, skew (756 registers)
+     - 137.6 ps, 23.1 ps
+     - 83.8 ps, 13.0 ps
+   * - capture lane spread, lanes 0 to 3
+     - 12.2, 8.1, 21.5, 13.8 ps
+     - 7.1, 8.4, 14.1, 8.1 ps
+   * - capture lane slack, worst setup and hold
+     - 249.5 ps, 183.4 ps
+     - 261.5 ps, 225.6 ps
+
+Moving the clock nets to M6 and M7 took the routed register skew at SS from
+101.2 ps (route-1) to 85.9 (route-2) and 81.4 ps (route-3), and the
+insertion from 375.9 to 354.1 and 359.2 ps. The tree is the same in
+route-2 and route-3; their routes and repairs differ, and the cause of the
+5 ps between them has not been traced. The earliest register is
+one of the correlator's products, behind its clock gate; the latest at SS
+is u_packet.memory_word[87]. The insertion, the register skew at SS and the
+skew over registers and macros at SS stay open in signoff/pending. The
+macro lead is 22.8 ps against the planned 30 ps; hold buffers at the macro
+inputs cover the rest, as the plan allows.

@@ -1,11 +1,14 @@
 Runs
 ====
 
-Every run that decided something, newest last. Timing is at the slow
-corner (SS) in the func mode with ideal clocks, hold at the fast corner
-(FF). No run has been routed, so overflow and DRC counts do not exist yet.
-Records: ``synth_trial.rst`` (synthesis and sizing), ``placement.rst``
-(placement runs 1 to 5), ``cts_trial.rst`` (first clock tree, failed).
+Every run that decided something, newest last. Timing is setup at the
+slow corner (SS) in the func mode and hold at the fast corner (FF): with
+ideal clocks and estimated wires up to placement, propagated clocks from
+the clock tree on, and from the sign-off command's extraction for routed
+runs. Records: ``synth_trial.rst`` (synthesis and sizing),
+``placement.rst`` (placement runs 1 to 5), ``cts_trial.rst`` (first clock
+tree, failed), ``clock_tree.rst`` (tree trials and the final tree),
+``signoff_runs.rst`` (whole sign-off runs on routed layouts).
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +76,42 @@ Records: ``synth_trial.rst`` (synthesis and sizing), ``placement.rst``
      - not routed
      - 4,762 hold buffers added
      -
+   * - cts-7
+     - c1b8699 flow (twiddle gap, clocks on M6 and M7), re-placed
+     - clock tree and repair
+     - +0.4 / 0 (estimate)
+     - +8.8 (estimate)
+     - not routed
+     - not routed
+     - 2,049 hold buffers added
+     -
+   * - route-1
+     - working tree before c1b8699 (cts-6, clocks on M4 to M7)
+     - detailed route, fill, GDS (signoff-route1)
+     - -12.8 / -39.5 (6 endpoints)
+     - -6.1 (8 endpoints)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 62,670 placed (sign-off count)
+     - 8,481
+   * - route-2
+     - working tree after 67d1169 (first ECO stage)
+     - routed, ECO, fill, GDS (signoff-route2)
+     - -46.1 / -794.5 (43 endpoints)
+     - -13.9 (45 endpoints)
+     - 0
+     - 31,252 router markers after the ECO (patches lost)
+     - 60,920
+     - 8,354
+   * - route-3
+     - 4ac619e
+     - routed, ECO with margins, fill, GDS (signoff-route3)
+     - -67.9 / -3,650 (96 endpoints)
+     - -3.5 (1 endpoint)
+     - 0
+     - 0 router markers
+     - 63,395
+     - 8,551
 
 The CI run of d33d62a in a fresh clone (``bash .ci/run`` with an empty
 HOME) took 28 min 38 s and ended ``7 passed, 0 failed``. Its placed
