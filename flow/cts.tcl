@@ -233,6 +233,159 @@ foreach leaf $leaves {
 puts "$rehung of [llength $leaves] leaf buffers hung on a nearer tip"
 estimate_parasitics -placement
 
+# FAR SINKS
+# The builder's clusters also take a few registers from across a macro. On
+# route-4, 48 register clock pins lay more than 25 um from their leaf buffer,
+# and one of them, coefm_rdata[97], 48 um away across the coefficient macros,
+# read 76.0 ps of clock slew at TT from the routed SPEF against the limit of
+# 60 (the placement estimate had read it under 50). Each register more than
+# 25 um from its leaf buffer moves to the nearest leaf buffer of the same
+# branch (the same clock gate or the ungated tree) at the same depth below
+# it, if that one is at least 10 um nearer and drives fewer than 24 loads.
+# Leaves of one branch and depth are balanced by the builder.
+set far_sink_distance 25.0
+set far_sink_gain 10.0
+set far_sink_loads_max 24
+proc clock_root {inst} {
+  # Walks up through the tree's buffers to the clock gate or clock mux above.
+  set depth 0
+  while {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    incr depth
+  }
+  return [list [$inst getName] $depth]
+}
+set leaf_groups [dict create]
+set leaf_loads [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  set registers 0
+  set others 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    } else {
+      incr others
+    }
+  }
+  if {$registers == 0 || $others > 0} continue
+  dict lappend leaf_groups [clock_root $inst] $inst
+  dict set leaf_loads [$inst getName] $registers
+}
+set far_moved 0
+set far_kept 0
+foreach {key group} $leaf_groups {
+  foreach leaf $group {
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set register [$iterm getInst]
+      set own_distance [distance $register $leaf]
+      if {$own_distance <= $far_sink_distance} continue
+      set best ""
+      set best_distance $own_distance
+      foreach other $group {
+        if {$other eq $leaf || [dict get $leaf_loads [$other getName]] >= $far_sink_loads_max} continue
+        set other_distance [distance $register $other]
+        if {$other_distance < $best_distance} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best eq "" || $own_distance - $best_distance < $far_sink_gain} {
+        incr far_kept
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      dict incr leaf_loads [$best getName]
+      dict incr leaf_loads [$leaf getName] -1
+      puts [format "register %s from %s (%.1f um) to %s (%.1f um)" [$register getName] \
+        [$leaf getName] $own_distance [$best getName] $best_distance]
+      incr far_moved
+    }
+  }
+}
+puts "$far_moved far registers moved to a nearer leaf, $far_kept kept"
+
+# CLOCK GATE BRANCHES
+# Routed on route-4 (SPEF at SS), the branch below each clock gate took its
+# registers' median clock at these offsets from the ungated median (326.7
+# ps): transform +24.6 ps, correlator -33.4, capture -16.0, error -6.7,
+# update +10.3, drive +7.7. One buffer stage is about 25 ps there. The two
+# branches more than 20 ps off change by one stage.
+# The transform branch (1,537 registers) is one level deeper than the
+# others: its gate drives a single buffer beside it, which drives the two
+# halves of the branch. That buffer is taken out and the gate, sized to
+# ICGx8DC, drives the two halves itself. A trial that instead took the gate's
+# clock from one tree level higher read the branch 26 ps earlier on the
+# global-route estimate, but its long branch on the shared upper net made
+# the drive and update branches and the macros below them 20 ps later.
+# The correlator gate gets a BUFx12 of its own beside it.
+# The global-route estimate read the same signs but different sizes, and the
+# placement estimate read the transform branch early, so the offsets are
+# taken from the routed layout. runs/clock_tree.rst records the outcome.
+set gate_stage_up {u_transform_clock_gate.gate}
+set gate_stage_down {u_correlator_clock_gate.gate}
+set wide_gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
+foreach name $gate_stage_up {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "clock gate $name not found"
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
+    error "clock gate $name should drive one tree buffer, found [llength $loads] loads"
+  }
+  set below [[$buffer findITerm Y] getNet]
+  set moved 0
+  foreach iterm [$below getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $gated
+    incr moved
+  }
+  puts "clock gate $name: [$buffer getName] taken out, its $moved loads on the gate"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $below
+  $gate swapMaster $wide_gate_master
+}
+set stage_master [$db findMaster BUFx12_ASAP7_75t_SL]
+foreach name $gate_stage_down {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "clock gate $name not found"
+  }
+  set clock_pin [$gate findITerm CLK]
+  set feed [$clock_pin getNet]
+  set stage [odb::dbInst_create $block $stage_master ${name}_stage]
+  set stage_net [odb::dbNet_create $block ${name}_stage_clk]
+  $stage_net setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $stage_net
+  [$stage findITerm A] connect $feed
+  [$stage findITerm Y] connect $stage_net
+  lassign [$gate getLocation] gate_x gate_y
+  $stage setLocation $gate_x [expr {$gate_y + $row_height}]
+  $stage setPlacementStatus PLACED
+  puts "clock gate $name fed through [$stage getName]"
+}
+detailed_placement
+estimate_parasitics -placement
+
 # MACRO CLOCK LEAD
 # Each fakeram clock pin (25 fF) gets two buffers of its own: a feeder beside
 # the driver of the tree net that it taps, and a BUFx12 beside the pin, with

@@ -85,8 +85,10 @@ if {!$retry} {
   # On route-3, margins of 10 ps (setup) and 8 ps (hold) lost 26.7 ps of setup
   # and 6.9 ps of hold through the routing of the changed nets, and setup
   # ended at -12.9 ps (runs/eco_correlation.rst), so 30 and 12 ps are kept.
+  # Slew and capacitance are repaired in both modes: the functional mode
+  # holds scan_en at 0, so only the shift mode sees the scan enable tree.
+  repair_design -slew_margin 35 -cap_margin 20
   if {$mode eq "func"} {
-    repair_design -slew_margin 35 -cap_margin 20
     repair_timing -setup -setup_margin 30 -repair_tns 100
   }
   repair_timing -hold -hold_margin 12 -setup_margin 10
