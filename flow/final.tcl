@@ -67,6 +67,27 @@ foreach bterm [$block getBTerms] {
 }
 puts "$lane_swaps buffers behind the capture lane gates swapped to SLVT"
 
+# CONFIGURATION PORT PATH
+# The shift session of the ECO repairs hold with the shift constraints and
+# cannot see the functional setup. On route-5 it put two RVT hold buffers
+# on cfg_out_ready, ahead of and behind its input buffer, and sign-off read
+# setup at SS from cfg_out_ready to cfg_out_valid at -23.6 ps. These two and
+# the input buffer and repair buffer of that path are swapped to their SLVT
+# twins (same footprints, routes kept). A session on route-5b read that path
+# 43.3 ps faster at SS, and its hold at FF 12.2 ps lower in the func mode
+# (65.7 ps left) and 12.3 ps lower in the shift mode (46.8 ps left); the worst
+# hold of either mode did not move.
+foreach name {hold28455 hold28456 input123 place18906} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+    error "$name is not a buffer of this layout"
+  }
+  if {[regsub {_(R|L)$} [[$inst getMaster] getName] {_SL} twin]} {
+    $inst swapMaster [$db findMaster $twin]
+  }
+  puts "port path buffer $name is [[$inst getMaster] getName]"
+}
+
 # FILL
 # Decap and filler cells close the rows after routing. They have no signal
 # pins, so the routing stays as it is. The filler placer wants fill of each
