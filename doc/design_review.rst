@@ -137,8 +137,8 @@ covers it (runs/runs.rst, runs/signoff_runs.rst).
    * - L-3
      - serious
      - core_clk insertion was 359.2 ps and the skew over registers and macros 93.1 ps at SS (limits 350 and 80). The latest registers hung on leaf buffers 45 to 78 um from their tips, on the far side of the coefficient macros.
-     - Each leaf buffer is hung on the nearest tip of the register tree after the tree is built.
-     - project clock report at SS and FF on route-4: the late leaves are gone, but the gated branches now miss (insertion 366.2 ps, skew 90.8 ps at SS), open (runs/clock_tree.rst)
+     - Each leaf buffer is hung on the nearest tip of the register tree after the tree is built. The gated branches that then set both ends were read from route-4's routed SPEF: the transform gate's single buffer below it is taken out (the gate, ICGx8DC, drives both halves of its branch) and the correlator gate gets a BUFx12 of its own.
+     - project clock report at SS and FF on route-5 (make signoff in a fresh clone at e2b4b5f): insertion 341.8 ps, register skew 45.0 ps, skew over registers and macros 68.9 ps at SS; 233.8, 39.7 and 57.9 ps at FF (runs/clock_tree.rst, attempt 5)
    * - L-4
      - moderate
      - Port register skew 48.7 ps against 47.05 ps, u_packet.payload[12] among the late leaves of L-3.
@@ -147,8 +147,8 @@ covers it (runs/runs.rst, runs/signoff_runs.rst).
    * - L-5
      - moderate
      - Ten pins over the 320 ps slew limit at SS, all on register outputs that stitching had extended (worst 441 ps).
-     - The stitch stage repairs slew and capacitance after stitching.
-     - sign-off electrical on route-4 (none of those pins fails; eight scan enable tree pins now do, open)
+     - The stitch stage repairs slew and capacitance after stitching. The shift-mode hold stage and the shift session of the ECO repair slew and capacitance with the shift constraints, the only mode that sees the scan enable tree.
+     - sign-off timing reports of route-5: no pin over its slew limit in either mode at SS, TT or FF (worst 249.0 ps at SS against 320)
    * - L-6
      - moderate
      - Hold missed by 3.5 ps at FF on one scan hop in both modes, after the full reroute of the ECO.
@@ -164,3 +164,28 @@ covers it (runs/runs.rst, runs/signoff_runs.rst).
      - The README picture showed every wire and hid the floorplan.
      - flow/layout_picture.py draws macros by name, rows, clock trees, notch and pin groups. The full-wire picture stays in runs/.
      - make layout-picture
+   * - L-9
+     - serious
+     - Route-4 missed setup at SS by 32.1 ps on 27 cap_clk FIFO entries to core_clk registers under the 900 ps crossing bound. Each path passed up to 16 hold buffers that the shift-mode hold repair had put at the FIFO entry's output, shared by the scan hop and the functional crossing: in the shift mode the cap_clk tree took scan_clk about 220 ps before the core_clk tree.
+     - The shift-mode hold stage delays the scan_clk input of the cap_clk mux by a buffer chain until both trees' median arrivals agree (7 stages). The shift hold repair then inserted 827 buffers instead of 2,483.
+     - sign-off slack on route-5: setup met in both modes at SS, TT and FF
+   * - L-10
+     - moderate
+     - Route-4 had one register clock pin at 76.0 ps of slew at TT (limit 60): coefm_rdata[97] lay 48 um from its leaf buffer across the coefficient macros; 48 register clock pins lay more than 25 um from their leaf.
+     - After the tree is built, a register more than 25 um from its leaf moves to the nearest leaf of the same branch and depth that is at least 10 um nearer (25 moved).
+     - sign-off clocks on route-5: no clock pin over 60 ps at TT
+   * - L-11
+     - moderate
+     - Route-5's capture report read lane 0 at 41.3 ps of data-to-clock spread at SS (limit 40). With the test-mode trees balanced, the shift-mode repairs left one more RVT hold buffer after the lane gate on the rising-edge paths of bits 3 and 5 and of the valid than on bit 1.
+     - The final stage swaps every buffer between a lane gate and its capture flops to its SLVT twin, which has the same footprint, so the routes stay (22 buffers).
+     - capture report on route-5b: lane 0 at 28.1 ps at SS and 14.0 ps at FF, every lane passing
+   * - L-12
+     - moderate
+     - The ECO's retry after DRT-1231 runs the detailed route in a child process while the parent session keeps its database, so two copies of the routed database are in memory at once (14.9 GB resident in the process that the kernel ended). With route-5's make signoff running beside it, the kernel ended the working build's shift ECO (out of memory); route-5's own ECO went through.
+     - Not fixed. One build at a time runs its ECO stage on this machine; route-5's largest process took 16.3 GB.
+     - the kernel log of this run; route-5's time records
+   * - L-13
+     - serious
+     - Route-5 missed setup at SS by 23.6 ps from cfg_out_ready to cfg_out_valid: the shift session of the ECO, which times only the shift mode, put two RVT hold buffers on that input. The same blind spot padded the FIFO crossing of route-4 (L-9).
+     - The final stage swaps those two buffers and the path's input and repair buffers to SLVT (routes kept). The ECO itself still repairs each mode without the other's setup; not fixed.
+     - sign-off slack on route-5c: +7.3 ps at SS

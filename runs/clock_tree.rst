@@ -276,3 +276,114 @@ The next change follows from this table: each clock gate is fed again
 after global routing, from the tree net that brings its branch's median
 onto the ungated median on global-route parasitics, and the transform
 branch loses its extra level. It has not been run.
+
+Closure attempt 5 (route-5)
+---------------------------
+
+The change was read from the routed branch offsets above, not from an
+estimate, since the estimates had read the transform branch too early. The
+global-route estimate below is the session of attempts 1 to 4 (global
+route at 3 threads, ``estimate_parasitics -global_routing`` at SS), here
+on the database after the shift-mode hold stage, and for route-4 on that
+stage's database too, so that both rows stand on the same basis. That
+basis reads the gated branches later than the routed layout did (route-4:
+latest register 376.8 ps there, 365 ps routed before the ECO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change after the tree builder
+     - latest register SS (ps)
+     - register skew SS (ps)
+     - skew with macros SS (ps)
+   * - route-4 (attempt 2), same basis
+     - 376.8
+     - 84.9
+     - 100.7
+   * - 5a: transform gate fed one tree level higher, correlator gate
+       behind a BUFx12 of its own (stopped)
+     - 380.9
+     - 80.6
+     - 104.0
+   * - 5: the buffer under the transform gate taken out (gate ICGx8DC),
+       correlator gate behind a BUFx12 of its own; far registers moved
+     - 347.1
+     - 46.2
+     - 70.4
+
+Branch offsets from the ungated median on this basis, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - route-4
+     - 5a
+     - 5
+   * - transform gate
+     - +41.2
+     - +14.9
+     - -5.0
+   * - correlator gate
+     - -24.1
+     - +9.1
+     - +3.5
+   * - update gate
+     - +32.5
+     - +52.4
+     - +16.9
+   * - drive gate
+     - +27.0
+     - +46.3
+     - +10.9
+   * - capture gate
+     - -0.9
+     - +11.3
+     - -1.9
+   * - error gate
+     - +0.4
+     - +5.5
+     - -2.7
+   * - macros (median)
+     - -33.0
+     - -29.5
+     - -34.2
+
+5a moved the transform branch as meant, but the gate's long branch on the
+shared upper net (clkbuf_0_core_root_clk, then 38.8 fF) put 88 ps on the
+next buffer's stage, so the drive and update branches and the macros fed
+below them came 20 ps later, and the twiddle macro, whose tap the macro
+lead step then chose on the placement estimate, came at 378 ps. 5a was
+stopped there. Attempt 5 went into route-5.
+
+Routed, the project's clock report on route-5 (``make signoff`` in a fresh
+clone at e2b4b5f, extracted SPEF, one corner a session) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-4 SS
+     - route-5 SS
+     - route-5 FF
+   * - core_clk insertion, latest register
+     - 366.2 ps
+     - 341.8 ps
+     - 233.8 ps
+   * - core_clk register skew
+     - 83.5 ps
+     - 45.0 ps
+     - 39.7 ps
+   * - core_clk skew over registers and macros
+     - 90.8 ps
+     - 68.9 ps
+     - 57.9 ps
+   * - macro lead
+     - 32.1 ps
+     - 30.1 ps
+     - 19.8 ps
+
+Insertion and skew meet the limits of 350 and 80 ps at both corners. The
+latest register at SS is now packet_capm_wdata[63] on the ungated tree,
+the earliest coefm_rdata[233]. Route-5b and route-5c change no clock net,
+and their clock reports read the same figures.

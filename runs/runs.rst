@@ -121,6 +121,33 @@ tree, failed), ``clock_tree.rst`` (tree trials and the final tree),
      - 0 router markers
      - 69,271
      - 9,071
+   * - route-5
+     - e2b4b5f (make signoff in a fresh clone)
+     - routed, incremental ECO, fill, GDS, views (signoff-route5, runs/closure_route5.rst)
+     - -23.6 / -23.6 (1 endpoint, cfg_out_ready to cfg_out_valid)
+     - +5.2
+     - 0
+     - 0 router markers
+     - 67,190
+     - 8,937
+   * - route-5b
+     - 974c56e (route-5's stages to the ECO, final stage and later redone)
+     - final stage: 22 lane buffers in SLVT (runs/closure_route5.rst); its sign-off run read the same setup miss
+     - -23.6 / -23.6 (the same endpoint)
+     - +5.2
+     - 0
+     - 0 router markers
+     - 67,190
+     - 8,937
+   * - route-5c
+     - 1703483 (route-5's stages to the ECO, final stage and later redone)
+     - final stage: lane buffers and the cfg_out_ready path in SLVT (signoff-route5c)
+     - +7.3 / 0 (cfg_in_valid to cfg_out_valid)
+     - +5.2
+     - 0
+     - 0 router markers
+     - 67,190
+     - 8,937
 
 The CI run of d33d62a in a fresh clone (``bash .ci/run`` with an empty
 HOME) took 28 min 38 s and ended ``7 passed, 0 failed``. Its placed

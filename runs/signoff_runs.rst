@@ -178,3 +178,46 @@ A later run of slack, clocks and electrical alone with these rows
 (pendcheck4, on the working build, whose views equal route-4's byte for
 byte) read all three as open: ``SIGNOFF PARTIAL ... open: slack, clocks,
 electrical``.
+
+signoff-route5 (the layout of commit e2b4b5f)
+---------------------------------------------
+
+Run by ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an
+empty ``build/`` (runs/closure_route5.rst), with the pending rows of
+route-4 still listed. Verdict: SIGNOFF FAIL, 25 checks passed; failed:
+clocks, electrical, rebuilt; open: slack; not applicable: frozen, antenna,
+levels, faults, record.
+
+::
+
+    OPEN  slack        setup/func/SS: -0.023561 ns (at least 0), cfg_out_ready to cfg_out_valid$_SDFFE_PP0P_/D;
+                         1 of 17732 endpoints miss, by 0.02356 ns in all
+    FAIL  clocks       pending/slew/func/TT: nothing fails under the pending row seymouria_dpd:clocks:slew/func/TT:
+                         remove the row (and slew/shift/TT)
+    FAIL  electrical   pending/slew/func/SS: nothing fails under the pending row ...: remove the row
+                         (and the five other slew rows)
+    FAIL  rebuilt      handoff/seymouria_dpd_ss.lib: 1 entries differ from build/views/seymouria_dpd_ss.lib
+                         (and the FF model, both SDC); run: there is no file build/views/capture_report.rst
+
+Every measured item of clocks and electrical passed: clock pin slew 33.9
+ps at TT (limit 60), no pin over its slew limit in either mode (worst
+249.0 ps at SS), port register skew 14.2 ps at SS (limit 47.05). Hold met
+in both modes at every corner (worst +5.2 ps at FF). The capture report
+had failed on lane 0 (41.3 ps), so it wrote no document. The open setup
+miss and its cause are in runs/closure_route5.rst.
+
+signoff-route5c (the final stage of 1703483 on route-5)
+-------------------------------------------------------
+
+Run by ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of 1703483
+whose ``build/`` held copies of route-5's stages from synthesis to the ECO;
+the final stage and everything after it were redone. The hand-off views
+of e453fe8 and the pending list with the timing-model row only were in the
+checkout when the sign-off run started. Verdict: ``SIGNOFF PASS
+seymouria_dpd: 29 passed; not applicable: frozen, antenna, levels, faults,
+record``. Setup +7.3 ps at SS (cfg_in_valid to cfg_out_valid), output setup
++59.6 ps, hold +5.2 ps at FF in both modes, clock pin slew 33.9 ps, no slew
+or capacitance miss, rebuilt 6 of 6, DRC 0 violations, IR 1.65%, power
+131.9 mW. Route-5b's run (974c56e), which ran before the port path swap,
+read the same setup miss as route-5 (-23.6 ps) and passed the rest of
+slack, clocks and electrical.
