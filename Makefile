@@ -54,7 +54,7 @@ inputs_groute := flow/groute.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(BUILD)/s
 inputs_droute := flow/droute.tcl flow/setup.tcl $(COMMON) $(BUILD)/groute/$(TOP).odb
 inputs_eco := flow/eco.tcl flow/spef.tcl flow/extract.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/droute/$(TOP).odb
 inputs_final := flow/final.tcl flow/setup.tcl $(COMMON) $(BUILD)/eco/$(TOP).odb
-inputs_views := flow/views.tcl flow/lef_outline.py flow/extract.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/final/$(TOP).odb
+inputs_views := flow/views.tcl flow/model_wrapper.tcl flow/lef_outline.py flow/lib_arcs.py flow/extract.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/final/$(TOP).odb
 inputs_report := flow/report.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/place/$(TOP).odb
 
 # CONTENT STAMPS

@@ -4,7 +4,7 @@ BUILD ?= build
 VIEWS := $(BUILD)/views
 HANDOFF := handoff
 RUN ?=
-HANDOFF_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).func.sdc $(TOP).shift.sdc capture_report.rst
+HANDOFF_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ss_early.lib $(TOP)_ff.lib $(TOP)_ff_early.lib $(TOP).func.sdc $(TOP).shift.sdc capture_report.rst
 
 .PHONY: check-views check-views-faults handoff
 

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/model_wrapper.tcl
 
 set top seymouria_dpd
 set flow [file dirname [info script]]
@@ -86,8 +87,103 @@ if {$::env(VIEW) eq "sdc"} {
   exit 0
 }
 
+# CLOCK-TO-OUTPUT ARRIVALS
+# One line for each output, launching clock, edge, output transition and
+# early or late arrival (ps from the launching edge at the clock pin), and one
+# for each output's port slew. Each transition and clock edge is asked for on
+# its own, so that no endpoint's paths of one kind hide those of another.
+proc output_arrivals {path} {
+  set channel [open $path w]
+  foreach clock [all_clocks] {
+    set waveform [$clock waveform]
+    foreach edge {rise fall} edge_time $waveform {
+      foreach min_max {min max} {
+        foreach to {rise fall} {
+          foreach end [find_timing_paths -${edge}_from $clock -${to}_to [all_outputs] \
+              -path_delay $min_max -group_path_count 1000000 -endpoint_path_count 1] {
+            set arrival [expr {([$end data_arrival_time] - $edge_time) * 1e12}]
+            puts $channel [list arrival [get_full_name [$end pin]] [get_name $clock] $edge $to $min_max \
+              [format %.4f $arrival]]
+          }
+        }
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach min_max {min max} {
+      foreach to {rise fall} {
+        set slew [get_property $port slew_${min_max}_$to]
+        puts $channel [list slew [get_full_name $port] $to $min_max [format %.4f $slew]]
+      }
+    }
+  }
+  close $channel
+}
+
+# Constraints of the model sessions: the func copy without the port driver,
+# with derates set aside, as write_timing_model does. The bounds between the
+# clocks ignore clock latency, so a path from cap_clk to an output would be
+# timed without it, and without them its arrival falls on the edges where the
+# two periods meet. They are replaced by bounds that count the latency from
+# the launching edge at time 0, with a lower bound in place of the false hold
+# path, so that such an output gets an early arrival too. These bounds only
+# place the arrivals; their values are not judged here.
+proc model_constraints {sdc} {
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  unset_timing_derate
+  foreach {from to} {cap_clk core_clk core_clk cap_clk} {
+    unset_path_exceptions -setup -from [get_clocks $from] -to [get_clocks $to]
+    unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+    set_max_delay 900 -from [get_clocks $from] -to [get_clocks $to]
+    set_min_delay 0 -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
+
+# MODEL ARRIVALS
+# The flat block and the written model, each in a session of its own with
+# the same constraints. OpenSTA keeps a net's reduced parasitics with the
+# port load that it first saw, and write_timing_model sets the port loads
+# aside while it runs, so flat arrivals taken after it in one session read
+# the outputs without their load.
+if {$::env(VIEW) eq "flat"} {
+  set corner $::env(CORNER)
+  read_db $::env(BUILD)/final/$top.odb
+  foreach lib [concat [kit_libs [string toupper $corner] {LVT RVT SLVT}] $macro_libs] {
+    read_liberty $lib
+  }
+  set ::clock_tree_built 1
+  model_constraints $out/$top.func_model.sdc
+  read_spef $out/$top.spef
+  output_arrivals $out/model_work/flat_$corner.txt
+  exit 0
+}
+
+if {$::env(VIEW) eq "probe"} {
+  set corner $::env(CORNER)
+  set work $out/model_work
+  foreach lib [concat $work/${top}_$corner.raw.lib $macro_libs] {
+    read_liberty $lib
+  }
+  read_verilog $work/wrapper.v
+  link_design ${top}_model
+  model_constraints $out/$top.func_model.sdc
+  output_arrivals $work/model_$corner.txt
+  exit 0
+}
+
 # LIBERTY MODEL
+# write_timing_model gives each output one clock-to-output arc an edge, from
+# the latest path, with the output driver's table for the load. Where
+# several paths meet at an output (a select of two registers), the earliest
+# arrival is lost, and a long wire to the pin is missed. So the tables are
+# moved by the differences between the flat block and the written model at
+# the constraints' output load: the late library by the latest arrivals and
+# slews, and an early library (_early) by the earliest. A tool reads the pair
+# with read_liberty -max and -min.
 set corner $::env(CORNER)
+set work $out/model_work
+file mkdir $work
 read_db $::env(BUILD)/final/$top.odb
 foreach lib [concat [kit_libs [string toupper $corner] {LVT RVT SLVT}] $macro_libs] {
   read_liberty $lib
@@ -96,5 +192,14 @@ set ::clock_tree_built 1
 read_sdc $out/$top.func_model.sdc
 set_propagated_clock [all_clocks]
 read_spef $out/$top.spef
-write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib
-stamp $out/${top}_$corner.lib "/* $generated at [string toupper $corner] */"
+write_timing_model -library_name ${top}_$corner $work/${top}_$corner.raw.lib
+
+# Wrapper with the block's own ports
+write_model_wrapper $top $out/$top.v $work/wrapper.v flow/views.tcl
+
+exec env VIEW=flat CORNER=$corner openroad -no_init -exit [info script] > $work/flat_$corner.log 2>@1
+exec env VIEW=probe CORNER=$corner sta -no_init -exit [info script] > $work/probe_$corner.log 2>@1
+exec python3 $flow/lib_arcs.py $work/${top}_$corner.raw.lib $work/flat_$corner.txt $work/model_$corner.txt \
+  $out/${top}_$corner.lib $out/${top}_${corner}_early.lib ${top}_${corner}_early >@ stdout 2>@ stderr
+stamp $out/${top}_$corner.lib "/* $generated at [string toupper $corner], late arrivals */"
+stamp $out/${top}_${corner}_early.lib "/* $generated at [string toupper $corner], early arrivals */"

@@ -99,8 +99,16 @@ committed = "handoff/seymouria_dpd_ss.lib"
 built = "build/views/seymouria_dpd_ss.lib"
 
 [[rebuilt]]
+committed = "handoff/seymouria_dpd_ss_early.lib"
+built = "build/views/seymouria_dpd_ss_early.lib"
+
+[[rebuilt]]
 committed = "handoff/seymouria_dpd_ff.lib"
 built = "build/views/seymouria_dpd_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/seymouria_dpd_ff_early.lib"
+built = "build/views/seymouria_dpd_ff_early.lib"
 
 [[rebuilt]]
 committed = "handoff/seymouria_dpd.func.sdc"
