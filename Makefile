@@ -13,7 +13,7 @@ TIMED := /usr/bin/time -v -o
 export BUILD
 
 .PHONY: synth floorplan scan pdn place report ir picture stitch cts clocks shift_hold groute droute eco final gds views routed-picture layout-picture \
-  signoff signoff-scripts targets scan-shift clean FORCE
+  signoff signoff-scripts targets scan-shift shift-power clean FORCE
 .SECONDEXPANSION:
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -196,6 +196,12 @@ signoff-targets: $(BUILD)/final/$(TOP).odb
 	DB=$(BUILD)/final/$(TOP).odb OUTLINE=$(BUILD)/floorplan/outline.txt \
 	  openroad -no_init -exit scripts/targets.tcl > $(BUILD)/final/targets.txt 2>&1; \
 	  status=$$?; grep -E '^(TARGET|FAIL|ERROR)' $(BUILD)/final/targets.txt; test $$status -eq 0
+
+# Shift-mode power, an estimate on assumed activity (see the script).
+shift-power: $(BUILD)/final/$(TOP).odb $(BUILD)/views/$(TOP).lef
+	DB=$(BUILD)/final/$(TOP).odb SPEF=$(BUILD)/views/$(TOP).spef \
+	  openroad -no_init -exit scripts/shift_power.tcl > $(BUILD)/final/shift_power.txt 2>&1; \
+	  status=$$?; grep -E '^(SHIFT POWER|FAIL|Error)' $(BUILD)/final/shift_power.txt; test $$status -eq 0
 
 signoff-scan-shift: $(BUILD)/final/$(TOP).odb
 	python3 scripts/scan_shift.py $(BUILD)/final/$(TOP).v $(BUILD)/stitch/scan_chains.txt \

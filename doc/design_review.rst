@@ -189,3 +189,13 @@ covers it (runs/runs.rst, runs/signoff_runs.rst).
      - Route-5 missed setup at SS by 23.6 ps from cfg_out_ready to cfg_out_valid: the shift session of the ECO, which times only the shift mode, put two RVT hold buffers on that input. The same blind spot padded the FIFO crossing of route-4 (L-9).
      - The final stage swaps those two buffers and the path's input and repair buffers to SLVT (routes kept). The ECO itself still repairs each mode without the other's setup; not fixed.
      - sign-off slack on route-5c: +7.3 ps at SS
+   * - L-14
+     - serious
+     - The Liberty model of route-5c read the early clock-to-output of the drive and configuration outputs up to 161.2 ps (SS) and 102.3 ps (FF) after the flat block, which hides hold misses at the chip: write_timing_model keeps one arc an edge, the latest, and these outputs leave through a select of two registers. scan_out read up to 51.2 ps early, since the model adds the load without the wire to the pin. The check's query also missed cfg_out_data[32] rise.
+     - flow/views.tcl times the flat block and the written model in sessions of their own, and flow/lib_arcs.py moves each clock-to-output table onto the flat arrivals and slews at the constraints' output load: a late library and an early one, read with read_liberty -max and -min. The check reads the pair, asks for each edge and transition on its own, and requires both libraries to be equal outside the clock-to-output values.
+     - model-5c (runs/timing_model.rst): every item within 0.00 ps at SS and FF; tests/faults/timing_model_bad.sh (four cases)
+   * - L-15
+     - moderate
+     - The scan_out pins are driven over long wires: at SS and 10 fF of load, scan_out[7] has 688 ps of slew at the pin (643 ps at FF), and 14 output transitions, all on scan_out, have more than 300 ps. The stitch stage places each chain's output buffer on its tail flop, so the buffer drives the whole wire to the pin (41.2 fF on scan_out[10]). The sign-off command judges slew at cell pins, so it passes.
+     - Not fixed: the buffer belongs at the pin, which changes the layout from the stitch stage on. The models carry the slews, and the integration notes give them.
+     - model-5c flat arrivals (runs/timing_model.rst)
