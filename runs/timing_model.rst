@@ -138,8 +138,25 @@ Limits
 
 - The clock-to-output tables are matched at 10 fF, the output load of the
   constraints. Away from it, a table follows the output driver's own
-  table, without the wire to the pin; the difference from the flat block
-  at other loads was not measured.
+  table, without the wire to the pin. Run model-5c-load timed the same
+  views with the output load of the model constraints set to 2 fF and to
+  30 fF on both sides (scripts/check_timing_model.tcl on edited copies):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - output load
+       - worst difference, outputs other than scan_out (SS / FF)
+       - worst difference, scan_out (SS / FF)
+     * - 2 fF
+       - 6.4 / 9.0 ps (drv_last fall)
+       - 39.8 / 40.9 ps, the model later (scan_out[7] fall)
+     * - 30 fF
+       - 15.1 / 22.5 ps (drv_last fall)
+       - 98.4 / 101.6 ps, the model earlier (scan_out[7] fall)
+
+  The long wires to the scan_out pins make their delay grow with the load
+  faster than the driver's table does.
 - The scan_out pins are driven over long wires: at SS and the 10 fF load,
   14 output transitions of the block have more than 300 ps of slew at the
   pin, all on scan_out, up to 688 ps on scan_out[7] (643 ps at FF); the
