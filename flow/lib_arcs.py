@@ -84,20 +84,29 @@ def main():
         position = pin.end()
         block = pin.group(0)
         groups = list(re.finditer(r'^      timing\(\) \{\n.*?^      \}\n', block, flags=re.S | re.M))
-        late_block = []
-        early_block = []
-        cursor = 0
+        # write_timing_model writes a pin's timing groups in an order that
+        # changes from run to run, so they are written sorted by clock,
+        # type and text.
+        for before, after in zip(groups, groups[1:]):
+            if block[before.end():after.start()].strip():
+                sys.exit(f'{raw_path}: pin {port} has text between its timing groups')
+        sorted_groups = []
         for group in groups:
-            late_block.append(block[cursor:group.start()])
-            early_block.append(block[cursor:group.start()])
-            cursor = group.end()
             body = group.group(0)
             kind = re.search(r'timing_type : (\w+);', body).group(1)
+            related = re.search(r'related_pin : "([^"]+)";', body)
+            related = related.group(1) if related else ''
+            sorted_groups.append(((related, kind, body), body, kind, related))
+        sorted_groups.sort(key=lambda item: item[0])
+        head = block[:groups[0].start()] if groups else block
+        tail = block[groups[-1].end():] if groups else ''
+        late_block = [head]
+        early_block = [head]
+        for _, body, kind, clock in sorted_groups:
             if kind not in ('rising_edge', 'falling_edge'):
                 late_block.append(body)
                 early_block.append(body)
                 continue
-            clock = re.search(r'related_pin : "([^"]+)";', body).group(1)
             edge = 'rise' if kind == 'rising_edge' else 'fall'
             arcs.add((port, clock, edge))
             sides = {'late': [], 'early': []}
@@ -141,8 +150,8 @@ def main():
                 sys.exit(f'{port} from {clock} {edge}: the flat block has no path for this arc')
             late_block.append(''.join(sides['late']))
             early_block.append(''.join(sides['early']))
-        late_block.append(block[cursor:])
-        early_block.append(block[cursor:])
+        late_block.append(tail)
+        early_block.append(tail)
         late_parts.append(''.join(late_block))
         early_parts.append(''.join(early_block))
     late_parts.append(text[position:])
