@@ -199,3 +199,8 @@ covers it (runs/runs.rst, runs/signoff_runs.rst).
      - The scan_out pins are driven over long wires: at SS and 10 fF of load, scan_out[7] has 688 ps of slew at the pin (643 ps at FF), and 14 output transitions, all on scan_out, have more than 300 ps. The stitch stage places each chain's output buffer on its tail flop, so the buffer drives the whole wire to the pin (41.2 fF on scan_out[10]). The sign-off command judges slew at cell pins, so it passes.
      - Not fixed: the buffer belongs at the pin, which changes the layout from the stitch stage on. The models carry the slews, and the integration notes give them.
      - model-5c flat arrivals (runs/timing_model.rst)
+   * - L-16
+     - moderate
+     - The clean build of 95efa6a (route-6) wrote the same Liberty arcs and values as route-5c's views, but write_timing_model put some pins' timing groups in another order (cap_rst_n's two clocks at SS, the lane pins' setup and hold groups at FF). The sign-off command's rebuilt check compares groups in order, so the committed models read as different from the built ones (12 entries at SS, 432 at FF), and the release run of that build failed on rebuilt.
+     - flow/lib_arcs.py writes each pin's timing groups sorted by clock, type and text (fa987e4); the models were committed in that order (f801441).
+     - the release run signoff-release (rebuilt); lib_arcs on the model files of route-6 and of model-5c gives byte-identical libraries

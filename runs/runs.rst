@@ -8,7 +8,9 @@ the clock tree on, and from the sign-off command's extraction for routed
 runs. Records: ``synth_trial.rst`` (synthesis and sizing),
 ``placement.rst`` (placement runs 1 to 5), ``cts_trial.rst`` (first clock
 tree, failed), ``clock_tree.rst`` (tree trials and the final tree),
-``signoff_runs.rst`` (whole sign-off runs on routed layouts).
+``signoff_runs.rst`` (whole sign-off runs on routed layouts),
+``closure_route5.rst`` (route-5 and its final-stage ECOs),
+``timing_model.rst`` (the Liberty models against the flat block).
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +144,15 @@ tree, failed), ``clock_tree.rst`` (tree trials and the final tree),
    * - route-5c
      - 1703483 (route-5's stages to the ECO, final stage and later redone)
      - final stage: lane buffers and the cfg_out_ready path in SLVT (signoff-route5c)
+     - +7.3 / 0 (cfg_in_valid to cfg_out_valid)
+     - +5.2
+     - 0
+     - 0 router markers
+     - 67,190
+     - 8,937
+   * - route-6
+     - 95efa6a (``make signoff`` in a fresh clone, empty ``build/``); views and sign-off redone at f801441
+     - sign-off (signoff-release); every stage through the ECO byte for byte route-5's, the final database, DEF and netlist route-5c's
      - +7.3 / 0 (cfg_in_valid to cfg_out_valid)
      - +5.2
      - 0

@@ -221,3 +221,58 @@ or capacitance miss, rebuilt 6 of 6, DRC 0 violations, IR 1.65%, power
 131.9 mW. Route-5b's run (974c56e), which ran before the port path swap,
 read the same setup miss as route-5 (-23.6 ps) and passed the rest of
 slack, clocks and electrical.
+
+route-6 and release 1.0 (commits 95efa6a and f801441)
+-----------------------------------------------------
+
+``make signoff "SIGNOFF_FLAGS=--record --release"`` ran as one command in a
+fresh clone of 95efa6a with an empty ``build/`` (8 threads on cores 0 to
+7). It took 3 h 38 min 51 s wall time, with a largest process of 16.2 GB,
+and built layout route-6: the databases of global route, detailed route
+and the ECO are byte for byte route-5's, and the final database, DEF and
+netlist byte for byte route-5c's. Every project step passed (clock report,
+capture report, view checks with the new late and early models, targets,
+scan shift, four-state reset, 23 bad cases each failing as expected). The
+sign-off step stopped at once::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so ``make signoff`` ended ``7 passed, 1 failed``. A run of the rebuilt
+check alone on that build (rebuilt-6, its own ``--out``) then failed::
+
+    FAIL  rebuilt      3 of 8 items passed
+            fail handoff/seymouria_dpd_ss.lib: 12 entries differ from build/views/seymouria_dpd_ss.lib:
+              seymouria_dpd/cap_rst_n/timing/related_pin (core_clk against cap_clk), ...
+            fail handoff/seymouria_dpd_ff.lib: 432 entries differ from build/views/seymouria_dpd_ff.lib:
+              seymouria_dpd/cap_lane0_valid/timing/timing_type (hold_falling against hold_rising), ...
+
+The arcs and values were those of model-5c; write_timing_model had put
+some pins' timing groups in another order, and the check compares groups
+in order (design review L-16). fa987e4 writes each pin's groups sorted,
+and f801441 commits the models in that order.
+
+Release runs, at f801441. In a fresh clone of f801441 whose ``build/``
+held copies of route-6's stages, ``make signoff
+"SIGNOFF_FLAGS=--record --release"`` redid the views stage (its inputs had
+changed) and every project step, which passed again (22 min 28 s, ending
+``7 passed, 1 failed`` on the same flag error). Then two sign-off runs of
+that build, at the same time on separate cores:
+
+- signoff-record: ``make signoff-run SIGNOFF_FLAGS=--record`` in a second
+  fresh clone of f801441 with a copy of the same build, 26 min 33 s,
+  9.6 GB. Verdict ``SIGNOFF PASS seymouria_dpd: 29 passed; not applicable:
+  frozen, antenna, levels, faults, record``. It wrote ``runs/signoff.csv``,
+  which came out byte for byte the committed record of signoff-route5c, so
+  the file is unchanged.
+- signoff-release: ``make signoff-run SIGNOFF_FLAGS=--release``, 29 min
+  57 s, 9.3 GB, comparing its figures with the committed record (equal to
+  signoff-record's). Verdict ``SIGNOFF PASS seymouria_dpd: 30 passed; not
+  applicable: frozen, antenna, levels, faults``; rebuilt 8 of 8 and record
+  16 of 16 among them.
+
+Figures of signoff-release, equal to those of signoff-route5c except the
+simulation time: setup +7.3 ps at SS (func), hold +34.0, +18.1 and +5.2 ps
+at SS, TT and FF in func and +21.9, +18.1 and +5.2 ps in shift, shift setup
++1,389.1 ps at SS, power 131.9 mW, IR drop 1.65% (11.6 mV), DRC 0
+violations (62,666 stock markers), wire length 649,867 um, die area
+61,222 um2.

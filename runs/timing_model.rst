@@ -5,7 +5,9 @@ Run model-5c: flow/views.tcl and scripts/check_timing_model.tcl of
 95efa6a on route-5c's final database, SPEF, netlist and model constraints
 (the build of signoff-route5c), both corners, 8 threads on cores 8 to 14.
 The late and early libraries that it wrote are the ones committed under
-``handoff/`` at 95efa6a; the views stage of a full build writes them again.
+``handoff/`` at 95efa6a; f801441 commits the same arcs and values with each
+pin's timing groups sorted (design review L-16), as the views stage of a
+build now writes them.
 
 Before
 ------

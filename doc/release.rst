@@ -1,0 +1,232 @@
+Release 1.0
+===========
+
+Release 1.0 of seymouria_dpd is commit f801441, signed off by the release
+run signoff-release: ``SIGNOFF PASS seymouria_dpd: 30 passed; not
+applicable: frozen, antenna, levels, faults`` with the release bars, which
+allow no open item (runs/signoff_runs.rst).
+
+How it was built and run:
+
+- Layout route-6 was built by ``make signoff`` as one command in a fresh
+  clone of commit 95efa6a with an empty ``build/`` (8 threads on cores 0
+  to 7; 3 h 38 min 51 s wall time, largest process 16.2 GB). Its
+  databases of global route, detailed route and the ECO are byte for byte
+  those of route-5, and its final database, DEF and netlist those of
+  route-5c. That command's sign-off step stopped with an error, since a
+  run may not both record figures and apply the release bars.
+- A rebuilt check on that build found the committed Liberty models in
+  another order of timing groups than the built ones (design review
+  L-16). Commit fa987e4 writes the groups sorted, and f801441 commits the
+  models so written. Nothing else changed between 95efa6a and f801441.
+- In a fresh clone of f801441 whose ``build/`` held copies of route-6's
+  stages, ``make signoff`` redid the views stage (its inputs had changed)
+  and every project check, which passed: the clock report, the capture
+  report, the view checks, the placement targets, the scan shift on the
+  final netlist, the four-state reset check and 23 bad cases.
+- On that build, signoff-record (``make signoff-run
+  SIGNOFF_FLAGS=--record``, in a second fresh clone) wrote
+  ``runs/signoff.csv``, which came out byte for byte the record already
+  committed, and signoff-release (``make signoff-run
+  SIGNOFF_FLAGS=--release``) compared its figures with it and passed.
+
+What 1.0 contains
+-----------------
+
+- The RTL of ``rtl/`` (frozen at 27443d8; dd7915b changed ``dpd_drive``
+  and ``dpd_packet`` for the setup report of route-3), its testbench, the
+  bit-exact model and the bench vectors.
+- The constraints of the func and shift modes, and the flow from synthesis
+  to the filled, routed database: floorplan, scan, power grid, placement,
+  scan stitching, clock tree, shift-mode hold, global and detailed route,
+  ECO, final stage, GDS and hand-off views.
+- The hand-off views of route-6 in ``handoff/``, each held equal to the one
+  just built by the sign-off command's rebuilt check (8 of 8 in
+  signoff-release), and the manifest of the large ones (GDS, netlist, SPEF)
+  with their sizes and counts:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - view
+       - file
+       - check
+     * - LEF
+       - ``seymouria_dpd.lef``
+       - ``make check-views``: pins, sides, layers, die size and outline, no obstruction in the notch
+     * - Liberty, late and early, at SS and FF
+       - ``seymouria_dpd_ss.lib``, ``seymouria_dpd_ss_early.lib``, ``seymouria_dpd_ff.lib``, ``seymouria_dpd_ff_early.lib``
+       - ``make check-views``: every boundary path timed flat and in the pair, within 2 ps
+     * - SDC, func and shift
+       - ``seymouria_dpd.func.sdc``, ``seymouria_dpd.shift.sdc``
+       - written on the final database; used by the sign-off run's modes in their source form
+     * - capture report, SS and FF
+       - ``capture_report.rst``
+       - ``make capture-report``: each lane within 40 ps, setup and hold met on both edges
+     * - GDS, netlist, SPEF
+       - listed in ``MANIFEST.rst``
+       - the sign-off run's layout checks (DRC, LVS, routing) and timing
+
+- The integration notes (doc/integration.rst), the design review
+  (doc/design_review.rst) and the run records (runs/).
+
+Targets
+-------
+
+Each figure is that of the release layout, with the run and the commit
+that gave it. SS is the slow corner (0.63 V, 100 C), FF the fast one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 44 16
+
+   * - target
+     - specification
+     - result
+     - run, commit
+   * - outline
+     - L-shaped, 2:1 bounding box; die area at most 61,230 um2
+     - 349.92 x 174.96 um (61,222 um2), notch 175 x 87.5 um at the lower right
+     - signoff-release, f801441
+   * - core_clk
+     - 1.0625 GHz (0.941 ns), setup uncertainty 28 ps
+     - setup slack +7.3 ps at SS (cfg_in_valid to cfg_out_valid), +136.9 ps at TT, +207.2 ps at FF; output setup +59.6 ps at SS
+     - signoff-release, f801441
+   * - cap_clk
+     - 500 MHz, both edges
+     - met at SS, TT and FF; capture lanes: worst setup slack 175.7 ps, hold 227.4 ps at SS
+     - signoff-release, f801441; capture report of route-6, 95efa6a
+   * - hold
+     - 8 ps uncertainty, every corner
+     - met in func (+34.0, +18.1, +5.2 ps) and shift (+21.9, +18.1, +5.2 ps) at SS, TT and FF
+     - signoff-release, f801441
+   * - scan_clk shift mode
+     - 100 MHz
+     - setup met at every corner (at least +1,389.1 ps)
+     - signoff-release, f801441
+   * - port budgets
+     - drive 430 ps, configuration 470 ps, lanes 300 ps around each edge
+     - met; port registers within 47.05 ps of the mean arrival: 0 of 424 over, worst 14.2 ps at SS
+     - signoff-release, f801441
+   * - core_clk insertion
+     - at most 350 ps
+     - 341.8 ps at SS, 233.8 ps at FF
+     - clock report of route-6, 95efa6a
+   * - core_clk skew
+     - at most 80 ps over registers and macros
+     - registers 45.0 ps at SS, 39.7 at FF; over registers and macros 68.9 ps at SS, 57.9 at FF; macro lead 30.1 ps at SS
+     - clock report of route-6, 95efa6a
+   * - cap_clk insertion, lane skew
+     - at most 350 ps; each lane's data-to-clock spread at most 40 ps
+     - 140.0 ps; lanes 28.1, 15.4, 8.2, 21.8 ps at SS, at most 14.0 ps at FF; setup and hold met on both edges (route-5 read lane 0 at 41.3 ps before the lane buffers were swapped)
+     - capture report of route-6, 95efa6a
+   * - clock pin slew
+     - 60 ps at TT (sign-off)
+     - 33.9 ps worst at TT, 0 of 8,043 pins over
+     - signoff-release, f801441
+   * - slew, capacitance
+     - Liberty's limits
+     - no pin over its limit in either mode at SS, TT or FF (worst 249.0 ps at SS against 320); capacitance met
+     - signoff-release, f801441
+   * - standard cells
+     - about 50,000
+     - 52,712 at synthesis; 67,190 in the final layout without fill, of which 8,587 hold buffers
+     - synthesis and targets of route-6, 95efa6a
+   * - SRAM macros
+     - 20
+     - 16 x 256x64, 3 x 256x128, 1 x 256x32
+     - 27443d8
+   * - starting utilization
+     - 53% over the L
+     - 53.1% at floorplan; 56.3% final
+     - targets of route-6, 95efa6a
+   * - SLVT share
+     - at most 35% of cells
+     - 4.3% (2,909 of 67,190)
+     - targets of route-6, 95efa6a
+   * - static IR drop
+     - at most 3% per rail
+     - 1.65% (11.6 mV) worst rail; passes
+     - signoff-release, f801441
+   * - power
+     - (figure only)
+     - 131.9 mW on the bench workload at the typical corner: fakeram allowance 113.3 mW, clock 8.4 mW, leakage 2.7 mW
+     - signoff-release, f801441
+   * - signal layers
+     - M2 to M7
+     - signals M2 to M7, clock nets M6 and M7; routing check passes
+     - signoff-release, f801441
+   * - routing, DRC, LVS, antenna
+     - clean
+     - router markers 0; DRC 0 violations (62,666 stock markers in rules that stock blocks break too, not judged); LVS passes; antenna: the kit has no rules
+     - signoff-release, f801441
+   * - equivalence, crossings
+     - pass
+     - equiv, rtl, crossings pass
+     - signoff-release, f801441
+   * - iteration time
+     - at most 32,000 core cycles at fourfold averaging
+     - 27,201 (bench_iteration_cycles)
+     - signoff-release, f801441
+   * - testbench, coverage, mutants
+     - pass, 90% lines and branches, sign-off bars
+     - bench 17 of 17; lines 97.2%, branches 96.2%; mutants 29 of 30 and 16 of 20 in control logic; gate-level runs 24 of 24 items
+     - signoff-release, f801441
+   * - scan
+     - 16 chains over every flop, shift on the final netlist
+     - 16 chains of 502 to 503 flops (8,043); shift simulation passes on the final netlist
+     - make signoff-scan-shift on route-6, 95efa6a
+   * - four-state reset
+     - no control output unknown after reset
+     - passes; its bad cases fail
+     - make signoff-xcheck, 95efa6a
+   * - hand-off views
+     - GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC of both modes
+     - built and committed in ``handoff/`` (Liberty as late and early libraries); LEF check passes (notch free); timing model matches setup, hold, clock-to-output, insertion and the capture lanes within 0.00 ps at SS and FF; rebuilt check holds the committed views equal to the built ones
+     - make check-views on route-6, f801441; signoff-release
+
+What was run and what was not
+-----------------------------
+
+Run for this release: the project's checks in ``make signoff`` (the clock
+report and the capture report at SS and FF, the view checks, the placement
+targets, the scan shift simulation on the final netlist, the four-state
+reset check, every project check on its bad inputs), and the sign-off run
+with the release bars (bench, coverage, mutants, gate-level runs,
+equivalence, crossings, timing of both modes at SS, TT and FF, clocks,
+electrical, DRC, LVS, routing, IR drop, power, goals, rebuilt views and the
+record). CI (``make ci``) runs the model tests, the first sign-off groups,
+the flow through placement and the early sign-off; its last dry run in a
+fresh clone with an empty HOME passed at 696925f (32 min 45 s).
+
+Not run or not measured:
+
+- No ATPG: the scan chains are shifted in simulation, but no test pattern
+  set or fault coverage exists.
+- Antenna rules: the kit has none, so antennas were not checked.
+- The flow's own ``make lvs`` fails as installed; LVS is the sign-off
+  command's.
+- scan_clk insertion in the project's clock report and leakage at SS.
+  The timing model's clock-to-output away from the 10 fF output load was
+  measured at 2 and 30 fF only (runs/timing_model.rst).
+- Power in the shift mode is an estimate on assumed activity (19.2 mW,
+  ``make shift-power``); no bench runs that mode.
+- No silicon exists.
+
+Known limits
+------------
+
+- The fakeram models are typical only: the macros carry a 10% timing
+  derate each way, and their power (113.3 mW of 131.9 mW) is an estimate.
+- The scan_out pins are driven over long wires from buffers at the chains'
+  tail flops: up to 688 ps of slew at the pin at SS (design review L-15).
+- The ECO repairs each mode without the other's setup (L-13); the final
+  stage swaps the buffers that this left on two paths to SLVT twins. Its
+  retry after DRT-1231 holds two copies of the routed database, so one
+  build at a time may run its ECO on a 47 GB machine (L-12).
+- The final stage names the buffers that it swaps, so it belongs to this
+  layout: a change upstream of the ECO needs its list read again.
+- The DRC deck reports 62,666 markers in rules that stock blocks break too;
+  the sign-off command does not judge them.
+- The IR drop was analysed with the block fed at every M9 pin; the chip's
+  bump pattern is not known here.
