@@ -201,6 +201,6 @@ covers it (runs/runs.rst, runs/signoff_runs.rst).
      - model-5c flat arrivals (runs/timing_model.rst)
    * - L-16
      - moderate
-     - The clean build of 95efa6a (route-6) wrote the same Liberty arcs and values as route-5c's views, but write_timing_model put some pins' timing groups in another order (cap_rst_n's two clocks at SS, the lane pins' setup and hold groups at FF). The sign-off command's rebuilt check compares groups in order, so the committed models read as different from the built ones (12 entries at SS, 432 at FF), and the release run of that build failed on rebuilt.
+     - The clean build of 95efa6a (route-6) wrote the same Liberty arcs and values as route-5c's views, but write_timing_model put some pins' timing groups in another order (cap_rst_n's two clocks at SS, the lane pins' setup and hold groups at FF). The sign-off command's rebuilt check compares groups in order, so the committed models read as different from the built ones (12 entries at SS, 432 at FF): a run of the rebuilt check on that build (rebuilt-6) failed.
      - flow/lib_arcs.py writes each pin's timing groups sorted by clock, type and text (fa987e4); the models were committed in that order (f801441).
      - the release run signoff-release (rebuilt); lib_arcs on the model files of route-6 and of model-5c gives byte-identical libraries

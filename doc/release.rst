@@ -196,8 +196,9 @@ with the release bars (bench, coverage, mutants, gate-level runs,
 equivalence, crossings, timing of both modes at SS, TT and FF, clocks,
 electrical, DRC, LVS, routing, IR drop, power, goals, rebuilt views and the
 record). CI (``make ci``) runs the model tests, the first sign-off groups,
-the flow through placement and the early sign-off; its last dry run in a
-fresh clone with an empty HOME passed at 696925f (32 min 45 s).
+the flow through placement and the early sign-off; its dry run in a fresh
+clone of dca683b (the release records) with an empty HOME ended ``8
+passed, 0 failed`` in 36 min 37 s.
 
 Not run or not measured:
 
