@@ -13,7 +13,7 @@ TIMED := /usr/bin/time -v -o
 export BUILD
 
 .PHONY: synth floorplan scan pdn place report ir picture stitch cts clocks shift_hold groute droute eco final gds views routed-picture layout-picture \
-  signoff signoff-scripts targets scan-shift shift-power clean FORCE
+  signoff signoff-scripts targets scan-shift gate-scan-shift hold-classes shift-power clean FORCE
 .SECONDEXPANSION:
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -48,12 +48,12 @@ inputs_pdn := flow/pdn.tcl flow/setup.tcl $(COMMON) $(BUILD)/scan/$(TOP).odb
 inputs_place := flow/place.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(BUILD)/pdn/$(TOP).odb
 inputs_ir := flow/ir.tcl $(COMMON) $(FUNC_SDC) $(BUILD)/place/$(TOP).odb
 inputs_stitch := flow/scan_stitch.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(BUILD)/place/$(TOP).odb
-inputs_cts := flow/cts.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(BUILD)/stitch/$(TOP).odb
-inputs_shift_hold := flow/shift_hold.tcl flow/setup.tcl $(COMMON) $(SHIFT_SDC) $(BUILD)/cts/$(TOP).odb
-inputs_groute := flow/groute.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(BUILD)/shift_hold/$(TOP).odb
+inputs_cts := flow/cts.tcl flow/scan_order.tcl flow/hold.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(BUILD)/stitch/$(TOP).odb
+inputs_shift_hold := flow/shift_hold.tcl flow/hold.tcl flow/func_guard.tcl flow/setup.tcl $(COMMON) $(SHIFT_SDC) $(FUNC_SDC) $(BUILD)/cts/$(TOP).odb
+inputs_groute := flow/groute.tcl flow/hold.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(BUILD)/shift_hold/$(TOP).odb
 inputs_droute := flow/droute.tcl flow/setup.tcl $(COMMON) $(BUILD)/groute/$(TOP).odb
-inputs_eco := flow/eco.tcl flow/spef.tcl flow/extract.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/droute/$(TOP).odb
-inputs_final := flow/final.tcl flow/setup.tcl $(COMMON) $(BUILD)/eco/$(TOP).odb
+inputs_eco := flow/eco.tcl flow/hold.tcl flow/func_guard.tcl flow/eco_check.tcl flow/spef.tcl flow/extract.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/droute/$(TOP).odb
+inputs_final := flow/final.tcl flow/lane_walk.tcl flow/setup.tcl $(COMMON) $(BUILD)/eco/$(TOP).odb
 inputs_views := flow/views.tcl flow/model_wrapper.tcl flow/lef_outline.py flow/lib_arcs.py flow/extract.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/final/$(TOP).odb
 inputs_report := flow/report.tcl flow/setup.tcl $(COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/place/$(TOP).odb
 
@@ -105,7 +105,7 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 	  || (tail -20 $(BUILD)/cts/cts.log; exit 1)
 
 $(BUILD)/shift_hold/$(TOP).odb: $(BUILD)/shift_hold/inputs.sha
-	SHIFT_SDC=$(SHIFT_SDC) $(OPENROAD) flow/shift_hold.tcl > $(BUILD)/shift_hold/shift_hold.log 2>&1 \
+	SHIFT_SDC=$(SHIFT_SDC) FUNC_SDC=$(FUNC_SDC) $(OPENROAD) flow/shift_hold.tcl > $(BUILD)/shift_hold/shift_hold.log 2>&1 \
 	  || (tail -20 $(BUILD)/shift_hold/shift_hold.log; exit 1)
 
 $(BUILD)/groute/$(TOP).odb: $(BUILD)/groute/inputs.sha
@@ -116,14 +116,19 @@ $(BUILD)/droute/$(TOP).odb: $(BUILD)/droute/inputs.sha
 	$(TIMED) $(BUILD)/droute/time.txt $(OPENROAD) flow/droute.tcl > $(BUILD)/droute/droute.log 2>&1 \
 	  || (tail -20 $(BUILD)/droute/droute.log; exit 1)
 
-# Two rounds on the routed database: func (setup and hold), then shift (hold).
+# Two rounds on the routed database: func (setup and hold), then shift (hold),
+# and a func timing of the final parasitics that the stage must pass.
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
-	MODE=func SDC=$(FUNC_SDC) IN=$(BUILD)/droute/$(TOP).odb OUT=$(BUILD)/eco/func.odb \
+	MODE=func SDC=$(FUNC_SDC) FUNC_SDC=$(FUNC_SDC) IN=$(BUILD)/droute/$(TOP).odb OUT=$(BUILD)/eco/func.odb \
 	  $(TIMED) $(BUILD)/eco/func_time.txt $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/func.log 2>&1 \
 	  || (tail -20 $(BUILD)/eco/func.log; exit 1)
-	MODE=shift SDC=$(SHIFT_SDC) IN=$(BUILD)/eco/func.odb OUT=$(BUILD)/eco/$(TOP).odb \
+	MODE=shift SDC=$(SHIFT_SDC) FUNC_SDC=$(FUNC_SDC) IN=$(BUILD)/eco/func.odb OUT=$(BUILD)/eco/shift.odb \
 	  $(TIMED) $(BUILD)/eco/shift_time.txt $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/shift.log 2>&1 \
 	  || (tail -20 $(BUILD)/eco/shift.log; exit 1)
+	DB=$(BUILD)/eco/shift.odb SPEF=$(BUILD)/eco/shift.spef SDC=$(FUNC_SDC) \
+	  $(OPENROAD) flow/eco_check.tcl > $(BUILD)/eco/check.log 2>&1; \
+	  status=$$?; grep -E '^(ECO CHECK|FAIL|ERROR)' $(BUILD)/eco/check.log; test $$status -eq 0
+	mv $(BUILD)/eco/shift.odb $@
 
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
 	$(OPENROAD) flow/final.tcl > $(BUILD)/final/final.log 2>&1 \
@@ -204,8 +209,35 @@ shift-power: $(BUILD)/final/$(TOP).odb $(BUILD)/views/$(TOP).lef
 	  status=$$?; grep -E '^(SHIFT POWER|FAIL|Error)' $(BUILD)/final/shift_power.txt; test $$status -eq 0
 
 signoff-scan-shift: $(BUILD)/final/$(TOP).odb
-	python3 scripts/scan_shift.py $(BUILD)/final/$(TOP).v $(BUILD)/stitch/scan_chains.txt \
+	python3 scripts/scan_shift.py $(BUILD)/final/$(TOP).v $(BUILD)/cts/scan_chains.txt \
 	  --work $(BUILD)/scan_shift_final
+
+# The chains as the clock tree stage orders them, on the shift-hold netlist.
+gate-scan-shift: $(BUILD)/shift_hold/$(TOP).odb
+	python3 scripts/scan_shift.py $(BUILD)/shift_hold/$(TOP).v $(BUILD)/cts/scan_chains.txt \
+	  --work $(BUILD)/scan_shift_gate
+
+# GATE BEFORE ROUTING
+# The clock tree against the one of a release 1.0 build (REFERENCE names its
+# build folder), the new chains in the scan shift simulation of the
+# shift-hold netlist, and the hold cells by class so far.
+REFERENCE ?=
+.PHONY: gate
+gate: gate-scan-shift
+	@test -n "$(REFERENCE)" || { echo "gate: REFERENCE names no release 1.0 build"; exit 1; }
+	DB_A=$(REFERENCE)/cts/$(TOP).odb DB_B=$(BUILD)/cts/$(TOP).odb \
+	  $(OPENROAD) scripts/compare_tree.tcl > $(BUILD)/shift_hold/compare_tree.log 2>&1; \
+	  status=$$?; grep -E '^(COMPARE|DIFF|ERROR)' $(BUILD)/shift_hold/compare_tree.log | head -20; test $$status -eq 0
+	DB=$(BUILD)/shift_hold/$(TOP).odb STAGES="cts=$(BUILD)/cts/$(TOP).odb" LAST=shift_hold \
+	  $(OPENROAD) scripts/hold_classes.tcl > $(BUILD)/shift_hold/hold_classes.txt 2>&1; \
+	  status=$$?; grep -E '^(HOLD|CLASS|CELL|ERROR)' $(BUILD)/shift_hold/hold_classes.txt; test $$status -eq 0
+
+# Hold cells of the routed layout by class, stage and cell.
+hold-classes: $(BUILD)/final/$(TOP).odb
+	DB=$(BUILD)/final/$(TOP).odb LAST=eco_shift \
+	  STAGES="cts=$(BUILD)/cts/$(TOP).odb shift_hold=$(BUILD)/shift_hold/$(TOP).odb groute=$(BUILD)/groute/$(TOP).odb eco_func=$(BUILD)/eco/func.odb" \
+	  $(OPENROAD) scripts/hold_classes.tcl > $(BUILD)/final/hold_classes.txt 2>&1; \
+	  status=$$?; grep -E '^(HOLD|CLASS|CELL|ERROR)' $(BUILD)/final/hold_classes.txt; test $$status -eq 0
 
 signoff-xcheck:
 	python3 scripts/reset_xcheck.py
@@ -215,7 +247,10 @@ signoff-faults: $(BUILD)/final/$(TOP).odb
 	bash tests/faults/reset_xcheck_bad.sh
 	bash tests/faults/targets_bad.sh $(BUILD)/final/$(TOP).odb $(BUILD)/floorplan/outline.txt
 	bash tests/faults/clock_report_bad.sh $(BUILD)/final/$(TOP).odb
-	python3 tests/faults/scan_shift_bad.py $(BUILD)/final/$(TOP).v $(BUILD)/stitch/scan_chains.txt
+	bash tests/faults/final_lanes_bad.sh $(BUILD)/final/$(TOP).odb
+	bash tests/faults/eco_check_bad.sh $(BUILD)/final/$(TOP).odb $(BUILD)/views/$(TOP).spef
+	bash tests/faults/compare_tree_bad.sh $(BUILD)/cts/$(TOP).odb
+	python3 tests/faults/scan_shift_bad.py $(BUILD)/final/$(TOP).v $(BUILD)/cts/scan_chains.txt
 	bash tests/faults/capture_report_bad.sh $(BUILD)/final/$(TOP).odb $(BUILD)/views/$(TOP).spef
 	bash tests/faults/check_lef_bad.sh $(BUILD)/views/$(TOP).lef $(BUILD)/final/$(TOP).odb
 	bash tests/faults/timing_model_bad.sh $(BUILD)/views $(BUILD)/final/$(TOP).odb

@@ -12,7 +12,7 @@ $(BUILD)/views/$(TOP).spef: $(BUILD)/views/$(TOP).lef ;
 # The document is kept only when every lane passes at both corners. After a
 # miss it stays beside the target as capture_report.rst.new.
 $(BUILD)/views/capture_report.rst: $(BUILD)/final/$(TOP).odb $(BUILD)/views/$(TOP).spef \
-    scripts/capture_report.tcl flow/kit.tcl $(FUNC_SDC)
+    scripts/capture_report.tcl scripts/lane_spread.tcl flow/kit.tcl $(FUNC_SDC)
 	DB=$(BUILD)/final/$(TOP).odb SPEF=$(BUILD)/views/$(TOP).spef SDC=$(FUNC_SDC) OUT=$@.new \
 	  openroad -no_init -exit scripts/capture_report.tcl > $(BUILD)/views/capture_report.log 2>&1; \
 	  status=$$?; grep -E '^(LANE|FAIL|ERROR|CAPTURE)' $(BUILD)/views/capture_report.log; test $$status -eq 0

@@ -630,6 +630,10 @@ if {$lane_gates != 36} {
 }
 estimate_parasitics -placement
 
+# SCAN CHAIN ORDER
+source [file dirname [info script]]/scan_order.tcl
+estimate_parasitics -placement
+
 report_clock_skew -setup
 report_clock_skew -hold
 
@@ -642,9 +646,22 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing -setup -repair_tns 100
-# Hold in the block reads a few ps better than in flat timing at the top, so
-# a margin of 10 ps is kept.
-repair_timing -hold -hold_margin 10
+
+# HOLD REPAIR
+# Scan hops and capture lanes first, then the rest with the smallest buffer
+# while the lanes are kept out of reach (flow/hold.tcl).
+source [file dirname [info script]]/hold.tcl
+# With placement parasitics the hold estimate is right at the median (within
+# 3 ps at scan inputs and 9 ps elsewhere for four endpoints in five at FF),
+# with a tail that the global-route repair and the ECO take up on better
+# parasitics. A margin of 10 ps covers the bulk here.
+set scan_hold_margin 10
+set hold_margin 10
+scan_hop_hold $scan_hold_margin {estimate_parasitics -placement}
+lane_hold $hold_margin {estimate_parasitics -placement}
+set lane_guard [protect_nets [lane_nets]]
+repair_timing -hold -hold_margin $hold_margin
+release_nets $lane_guard
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -87,11 +87,25 @@ if {!$retry} {
   # ended at -12.9 ps (runs/eco_correlation.rst), so 30 and 12 ps are kept.
   # Slew and capacitance are repaired in both modes: the functional mode
   # holds scan_en at 0, so only the shift mode sees the scan enable tree.
+  source [file dirname [info script]]/hold.tcl
+  set guard {}
+  if {$mode eq "shift"} {
+    set guard_file $out/func_guard.txt
+    exec env DB=$::env(IN) SPEF=$out/${mode}_before.spef SDC=$::env(FUNC_SDC) OUT=$guard_file \
+      openroad -no_init -exit [file dirname [info script]]/func_guard.tcl >@ stdout 2>@ stderr
+    set guard [guarded_nets $guard_file]
+  }
+  set guard [protect_nets $guard]
   repair_design -slew_margin 35 -cap_margin 20
   if {$mode eq "func"} {
     repair_timing -setup -setup_margin 30 -repair_tns 100
   }
-  repair_timing -hold -hold_margin 12 -setup_margin 10
+  set scan_hold_margin 12
+  set hold_margin 12
+  scan_hop_hold $scan_hold_margin {} 1
+  set lane_guard [protect_nets [lane_nets]]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 10
+  release_nets [concat $guard $lane_guard]
 
   # LEGALIZATION
   # Only new and resized cells may move. Every other cell is locked for the

@@ -30,18 +30,26 @@ report_tns -min
 # are routed again incrementally. A first trial ended at -34 ps of setup after
 # one round, since hold buffers, legalization and the new routes moved paths
 # that setup repair had closed; a second round takes up what the first left.
+# Hold margins are the 99th percentile of the global-route estimate's error
+# against the routed extraction at FF in the func mode (runs/hold_recovery.rst,
+# margin correlation): 12 ps at scan inputs, 18 ps elsewhere. A direct scan
+# hop has about 17 ps of its own, so the 20 ps of release 1.0 padded nearly
+# every one of them.
+source [file dirname [info script]]/hold.tcl
+set scan_hold_margin 12
+set hold_margin 18
 foreach round {1 2} {
   global_route -start_incremental
   # Slew, capacitance, setup and hold keep margins for the routed wires. With
   # margins of 20% on slew and none on setup, routed layouts had 75 to 78
   # pins over the 320 ps slew limit at SS, and setup read 13.5 ps worse than
-  # at global route; hold with a 10 ps margin came out 3 ps short. On route-3
-  # the worst hold endpoints at FF lost 10 to 15 ps from the global-route
-  # estimate to the routed extraction (runs/eco_correlation.rst), so hold
-  # keeps 20 ps.
+  # at global route. The hold margins are set above.
   repair_design -slew_margin 35 -cap_margin 20
   repair_timing -setup -setup_margin 25 -repair_tns 100
-  repair_timing -hold -hold_margin 20
+  scan_hop_hold $scan_hold_margin {} 1
+  set lane_guard [protect_nets [lane_nets]]
+  repair_timing -hold -hold_margin $hold_margin
+  release_nets $lane_guard
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/congestion_round$round.rpt
   estimate_parasitics -global_routing

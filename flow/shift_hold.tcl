@@ -217,7 +217,19 @@ estimate_parasitics -placement
 puts "BEFORE"
 report_worst_slack -min
 report_tns -min
-repair_timing -hold -hold_margin 5
+source [file dirname [info script]]/hold.tcl
+set guard_file $out/func_guard.txt
+exec env DB=$::env(BUILD)/cts/$top.odb SDC=$::env(FUNC_SDC) OUT=$guard_file \
+  openroad -no_init -exit [file dirname [info script]]/func_guard.tcl >@ stdout 2>@ stderr
+# No shift repair runs on global routes, and the ECO's shift session repairs
+# the tail on the routed extraction, so the margin stays at 5 ps.
+set scan_hold_margin 5
+set hold_margin 5
+scan_hop_hold $scan_hold_margin {estimate_parasitics -placement}
+lane_hold $hold_margin {estimate_parasitics -placement}
+set guard [protect_nets [concat [guarded_nets $guard_file] [lane_nets]]]
+repair_timing -hold -hold_margin $hold_margin
+release_nets $guard
 detailed_placement
 estimate_parasitics -placement
 puts "AFTER"
@@ -229,3 +241,4 @@ check_placement -verbose
 global_connect
 
 write_db $out/$top.odb
+write_verilog $out/$top.v

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../flow/kit.tcl
+source [file dirname [info script]]/lane_spread.tcl
 
 set top seymouria_dpd
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
@@ -8,8 +9,6 @@ set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "[file dirname [info scr
 
 # LIMITS
 set spread_limit 40.0
-set capture_lanes {0 XI 1 XQ 2 YI 3 YQ}
-set lane_bits {data[0] data[1] data[2] data[3] data[4] data[5] data[6] data[7] valid}
 
 # CORNER SESSIONS
 # Each corner is timed in a session of its own, because with two corners
@@ -38,9 +37,8 @@ if {![info exists ::env(CORNER)]} {
           incr failures
           continue
         }
-        dict set records $corner $lane $bit $edge [dict create \
-          late [expr {$data_late - $clock_late}] early [expr {$data_early - $clock_early}] \
-          setup $setup hold $hold]
+        dict set records $corner $lane $bit $edge \
+          [bit_figures $data_late $clock_late $data_early $clock_early $setup $hold]
         if {[dict exists $flops $lane $bit $edge] && [dict get $flops $lane $bit $edge] ne $flop} {
           puts "FAIL $corner cap_lane${lane}_$bit is captured by $flop here and by [dict get $flops $lane $bit $edge] at another corner"
           incr failures
@@ -60,37 +58,17 @@ if {![info exists ::env(CORNER)]} {
   }
 
   # LANE FIGURES
-  # The spread is taken per edge and per arrival (late, early), because a
-  # lane's flops on one edge share the clock leaf and see the same sample.
   set summary [dict create]
   foreach corner $corners {
     foreach {lane tributary} $capture_lanes {
-      set spread_late 0.0
-      set spread_early 0.0
-      set setup 1e9
-      set hold 1e9
-      set complete 1
-      foreach edge {rise fall} {
-        set late {}
-        set early {}
-        foreach bit $lane_bits {
-          if {![dict exists $records $corner $lane $bit $edge]} {
-            puts "FAIL $corner cap_lane${lane}_$bit has no $edge-edge capture figures"
-            incr failures
-            set complete 0
-            continue
-          }
-          set figures [dict get $records $corner $lane $bit $edge]
-          lappend late [dict get $figures late]
-          lappend early [dict get $figures early]
-          set setup [expr {min($setup, [dict get $figures setup])}]
-          set hold [expr {min($hold, [dict get $figures hold])}]
-        }
-        if {[llength $late] > 1} {
-          set spread_late [expr {max($spread_late, [tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late])}]
-          set spread_early [expr {max($spread_early, [tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early])}]
-        }
+      set figures [expr {[dict exists $records $corner $lane] ? [dict get $records $corner $lane] : {}}]
+      lassign [lane_figures $figures] spread_late spread_early setup hold missing
+      foreach entry $missing {
+        lassign $entry bit edge
+        puts "FAIL $corner cap_lane${lane}_$bit has no $edge-edge capture figures"
+        incr failures
       }
+      set complete [expr {[llength $missing] == 0}]
       set spread [expr {max($spread_late, $spread_early)}]
       set result PASS
       if {!$complete} {
@@ -108,8 +86,7 @@ if {![info exists ::env(CORNER)]} {
       }
       dict set summary $corner $lane [list $spread_late $spread_early $setup $hold $result $complete]
       if {$complete} {
-        puts [format "LANE %s %d spread %.1f (late %.1f, early %.1f) setup_slack %.1f hold_slack %.1f %s" \
-          $corner $lane $spread $spread_late $spread_early $setup $hold $result]
+        puts "[lane_line $corner $lane $spread_late $spread_early $setup $hold] $result"
       }
     }
   }
@@ -244,86 +221,14 @@ if {[catch {
   exit 1
 }
 
-# The clock arrival at a flop's clock pin on its active edge, with the edge
-# time taken off. The clock object gives its edge times in seconds.
-set waveform [[sta::find_clock cap_clk] waveform]
-set edge_times [dict create rise [sta::time_sta_ui [lindex $waveform 0]] fall [sta::time_sta_ui [lindex $waveform 1]]]
-
-# Path figures are copied out at once, since the next query frees the path.
-proc path_figures {port pin check} {
-  set paths [find_timing_paths -from $port -to $pin -path_delay $check]
-  if {[llength $paths] == 0} {
-    return {}
-  }
-  set path [lindex $paths 0]
-  set points [get_property $path points]
-  set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-  return [list $data [get_property $path slack] [get_property $path endpoint_clock_pin]]
+# BIT RECORDS
+set problems {}
+foreach record [lane_bit_records problems] {
+  puts [format "BIT %s %d %s %s %s %.2f %.2f %.2f %.2f %.2f %.2f" $corner {*}$record]
 }
-
-set problems 0
-foreach {lane tributary} $capture_lanes {
-  foreach bit $lane_bits {
-    set name cap_lane${lane}_$bit
-    set port [get_ports -quiet $name]
-    if {[llength $port] != 1} {
-      fail "port $name not found"
-      incr problems
-      continue
-    }
-
-    # CAPTURE FLOPS
-    set ends [dict create rise {} fall {}]
-    set others {}
-    foreach path [find_timing_paths -from $port -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-        -unique_paths_to_endpoint] {
-      set pin [get_property $path endpoint]
-      set master [get_property [get_cells -of_objects $pin] ref_name]
-      if {[regexp {^(SDFH|DFFH)} $master]} {
-        dict lappend ends rise $pin
-      } elseif {[regexp {^(SDFL|DFFL)} $master]} {
-        dict lappend ends fall $pin
-      } else {
-        lappend others $pin
-      }
-    }
-    foreach pin $others {
-      fail "$name reaches [get_full_name $pin], which is not a capture flop"
-      incr problems
-    }
-    foreach edge {rise fall} {
-      set pins [dict get $ends $edge]
-      if {[llength $pins] != 1} {
-        fail "$name reaches [llength $pins] $edge-edge capture flops, not 1"
-        incr problems
-        continue
-      }
-
-      # FIGURES
-      set pin [lindex $pins 0]
-      set late [path_figures $port $pin max]
-      set early [path_figures $port $pin min]
-      if {$late eq "" || $early eq ""} {
-        fail "$name has no timed path to [get_full_name $pin]"
-        incr problems
-        continue
-      }
-      lassign $late data_late setup clock_pin
-      lassign $early data_early hold
-      set edge_time [dict get $edge_times $edge]
-      set clock_late [get_property $clock_pin arrival_max_$edge]
-      set clock_early [get_property $clock_pin arrival_min_$edge]
-      if {$clock_late eq "" || $clock_early eq "" || abs($clock_late) > 1e20 || abs($clock_early) > 1e20} {
-        fail "[get_full_name $clock_pin] has no cap_clk arrival"
-        incr problems
-        continue
-      }
-      puts [format "BIT %s %d %s %s %s %.2f %.2f %.2f %.2f %.2f %.2f" $corner $lane $bit $edge \
-        [get_full_name [get_cells -of_objects $pin]] $data_late [expr {$clock_late - $edge_time}] \
-        $data_early [expr {$clock_early - $edge_time}] $setup $hold]
-    }
-  }
+foreach problem $problems {
+  fail $problem
 }
 
 puts "DONE $corner"
-exit [expr {$problems > 0}]
+exit [expr {[llength $problems] > 0}]

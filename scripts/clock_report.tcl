@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../flow/kit.tcl
+source [file dirname [info script]]/lane_spread.tcl
 
 set database $::env(DB)
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "[file dirname [info script]]/../constraints/func.sdc"}]
@@ -166,62 +167,26 @@ if {[lindex $late 0] > $insertion_limit} {
 }
 
 # CAPTURE LANES
-# Each lane bit feeds one flop per cap_clk edge. Its data-to-clock skew is the
-# clock latency at the flop less the data delay from the pin, and the nine
-# bits of a lane are compared per edge.
-for {set lane 0} {$lane < 4} {incr lane} {
-  set skews [dict create rise {} fall {}]
-  set slacks [dict create max {} min {}]
-  foreach port [get_ports [list cap_lane${lane}_data* cap_lane${lane}_valid]] {
-    # A later search frees the path ends, so their figures are copied first.
-    set found {}
-    foreach check {max min} {
-      foreach path [find_timing_paths -from $port -path_delay $check -group_path_count 8 -endpoint_path_count 1] {
-        set points [get_property $path points]
-        set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-        lappend found [list $check [get_property $path endpoint] $data [get_property $path slack]]
-      }
-    }
-    set ends 0
-    foreach entry $found {
-      lassign $entry check endpoint data slack
-      set cell [get_cells -of_objects $endpoint]
-      set clock_pin ""
-      foreach pin [get_pins -of_objects $cell] {
-        if {[get_property $pin lib_pin_name] eq "CLK"} {
-          set clock_pin $pin
-        }
-      }
-      if {$clock_pin eq ""} continue
-      set master [get_property $cell ref_name]
-      set edge [expr {[regexp {^(SDFL|DFFL)} $master] ? "fall" : "rise"}]
-      set clock [latency $clock_pin cap_clk]
-      if {$clock eq ""} {
-        fail "[get_full_name $clock_pin] has no cap_clk arrival"
-        continue
-      }
-      dict lappend slacks $check $slack
-      if {$check eq "max"} {
-        dict lappend skews $edge [expr {$clock - $data}]
-        incr ends
-      }
-    }
-    if {$ends == 0} {
-      fail "[get_full_name $port] reaches no capture flop"
-    }
+# The lane figures come from the procedures of the capture report, so both
+# reports print the same spread and slack for a lane.
+set problems {}
+set records [dict create]
+foreach record [lane_bit_records problems] {
+  lassign $record lane bit edge flop data_late clock_late data_early clock_early setup hold
+  dict set records $lane $bit $edge [bit_figures $data_late $clock_late $data_early $clock_early $setup $hold]
+}
+foreach problem $problems {
+  fail $problem
+}
+foreach {lane tributary} $capture_lanes {
+  set figures [expr {[dict exists $records $lane] ? [dict get $records $lane] : {}}]
+  lassign [lane_figures $figures] spread_late spread_early setup hold missing
+  if {[llength $missing] > 0} {
+    fail "lane $lane has no figures for [llength $missing] bits and edges"
+    continue
   }
-  set spread 0.0
-  foreach edge {rise fall} {
-    set values [lsort -real [dict get $skews $edge]]
-    if {[llength $values] != 9} {
-      fail "lane $lane has [llength $values] $edge-edge capture flops, not 9"
-      continue
-    }
-    set spread [expr {max($spread, [lindex $values end] - [lindex $values 0])}]
-  }
-  set setup [tcl::mathfunc::min {*}[concat [dict get $slacks max] 1e9]]
-  set hold [tcl::mathfunc::min {*}[concat [dict get $slacks min] 1e9]]
-  puts [format "LANE %s %d spread %.1f setup_slack %.1f hold_slack %.1f" $corner $lane $spread $setup $hold]
+  puts [lane_line $corner $lane $spread_late $spread_early $setup $hold]
+  set spread [expr {max($spread_late, $spread_early)}]
   if {$spread > $lane_spread_limit} {
     fail [format "lane %d skew spread %.1f ps over %.0f" $lane $spread $lane_spread_limit]
   }

@@ -32,7 +32,7 @@ def chain_flops(chain_text, chain):
 def main():
     parser = argparse.ArgumentParser(description="Bad inputs that the scan shift simulation must reject.")
     parser.add_argument("netlist", type=Path, nargs="?", default=REPO / "build" / "stitch" / "seymouria_dpd.v")
-    parser.add_argument("chains", type=Path, nargs="?", default=REPO / "build" / "stitch" / "scan_chains.txt")
+    parser.add_argument("chains", type=Path, nargs="?", default=REPO / "build" / "cts" / "scan_chains.txt")
     args = parser.parse_args()
     netlist = args.netlist.read_text()
     chain_text = args.chains.read_text()
