@@ -254,6 +254,7 @@ signoff-faults: $(BUILD)/final/$(TOP).odb
 	bash tests/faults/capture_report_bad.sh $(BUILD)/final/$(TOP).odb $(BUILD)/views/$(TOP).spef
 	bash tests/faults/check_lef_bad.sh $(BUILD)/views/$(TOP).lef $(BUILD)/final/$(TOP).odb
 	bash tests/faults/timing_model_bad.sh $(BUILD)/views $(BUILD)/final/$(TOP).odb
+	bash tests/faults/port_slew_bad.sh $(BUILD)/views/model_work/flat_ss.txt
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 signoff-run: $(BUILD)/final/$(TOP).gds

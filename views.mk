@@ -17,6 +17,7 @@ check-views: $(VIEWS)/$(TOP).lef
 	VIEWS=$(VIEWS) DB=$(BUILD)/final/$(TOP).odb openroad -no_init -exit scripts/check_timing_model.tcl \
 	  > $(VIEWS)/check_timing_model.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|NOTE)' $(VIEWS)/check_timing_model.log || { tail -5 $(VIEWS)/check_timing_model.log; status=1; }; \
+	python3 scripts/port_slew.py $(VIEWS)/model_work/flat_ss.txt || status=1; \
 	test $$status -eq 0
 
 check-views-faults: $(VIEWS)/$(TOP).lef

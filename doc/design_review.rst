@@ -204,3 +204,28 @@ covers it (runs/runs.rst, runs/signoff_runs.rst).
      - The clean build of 95efa6a (route-6) wrote the same Liberty arcs and values as route-5c's views, but write_timing_model put some pins' timing groups in another order (cap_rst_n's two clocks at SS, the lane pins' setup and hold groups at FF). The sign-off command's rebuilt check compares groups in order, so the committed models read as different from the built ones (12 entries at SS, 432 at FF): a run of the rebuilt check on that build (rebuilt-6) failed.
      - flow/lib_arcs.py writes each pin's timing groups sorted by clock, type and text (fa987e4); the models were committed in that order (f801441).
      - the release run signoff-release (rebuilt); lib_arcs on the model files of route-6 and of model-5c gives byte-identical libraries
+   * - R11-1
+     - serious
+     - The final stage swapped four cells by instance name (two hold buffers of the shift ECO, an input buffer and a repair buffer). A new layout renames them, so a clean build stops at the final stage after about three hours, or swaps some other hold buffer to SLVT. The lane walk followed only BUF cells, so another hold cell ended it without a message.
+     - The named swap is gone (the two-mode hold repair of R11-3 removes its cause). The lane walk (``flow/lane_walk.tcl``) passes every cell that its Liberty model marks as a buffer, the HB delay cells included, swaps each to its SLVT twin, and fails the stage on any other cell, a buffer without a twin or a path that ends elsewhere than at a capture flop.
+     - ``tests/faults/final_lanes_bad.sh`` (an inverter pair on a lane path fails the walk; a delay cell passes); capture report of the 1.1 layout
+   * - R11-2
+     - serious
+     - Stitching after the tree would change the tree's input, so the tree tuned on 1.0 (insertion 341.8 of 350 ps, skew 68.9 of 80 ps at SS) would act on another database, and restitching after the tree's hold repair would leave that repair's buffers on hops that no longer exist. The scan shift simulation read the stitch stage's chain file.
+     - The 1.0 stitch stays the tree's input. ``flow/scan_order.tcl`` orders the chains again inside the tree stage, after the tree's own fixes and before its hold repair, by the leaf buffer of each flop, repairs the rewired nets, removes the cells left without loads and writes ``cts/scan_chains.txt``, which the scan shift simulation and its bad case read.
+     - gate-11 (runs/hold_recovery.rst): ``scripts/compare_tree.tcl`` against the 1.0 tree, 950 clock cells and 9,015 clock pins alike; scan shift simulation of the shift-hold netlist passes; ``tests/faults/compare_tree_bad.sh``
+   * - R11-3
+     - serious
+     - A hold buffer accepted by the shift session against func setup without its wire can lose about 27 ps once routed, and the worst func path had +7.3 ps at SS. The ECO timed only the shift mode after its shift session, so the miss showed first at sign-off, as in route-5. A merged mode would leave test_mode free and put the reset bypass on every register.
+     - Separate sessions stay. The shift sessions of the shift-hold stage and of the ECO keep every net with less than 30 ps of func setup at SS, read by a func timing of the same database (``flow/func_guard.tcl``), from their repair with set_dont_touch. The ECO stage ends with a func timing of its final parasitics at SS and FF (``flow/eco_check.tcl``) and fails below +7.3 ps of setup or below zero hold.
+     - ``tests/faults/eco_check_bad.sh`` (the 1.0 final database with its worst path swapped to RVT reads -61.5 ps at SS and fails); the ECO check of the 1.1 build
+   * - R11-4
+     - serious
+     - One hold cell chosen by delay per area would pick the HB4xp67 (about 67 ps at SS) for every path. One such cell on a lane bit breaks the 40 ps lane spread, and on cfg_out_ready the step does not fit. The cfg_out_ready buffers of route-5 were asked for at SS, not FF.
+     - The cell is chosen per class of path (``flow/hold.tcl``): HB4xp67_ASAP7_75t_R only in front of scan inputs, lifted from dont-use by its exact name for that step; BUFx2_ASAP7_75t_R for every other path; a capture lane gets hold cells only on all nine bits alike. The cause table gives the asking corner of each class (FF for 98% of 1.0's buffers), and the margins come from the correlation of runs/hold_recovery.rst.
+     - ``scripts/hold_classes.tcl`` (hold cells by class and cell) on gate-11 and on the 1.1 layout; capture report of the 1.1 layout
+   * - R11-5
+     - serious
+     - The cause table needs a 1.0 database, and a 1.0 rebuild followed by a new build does not fit a six-hour session, while only one ECO may run at a time on this machine. Four coupled changes judged only after a full routed build would leave no time for a second attempt.
+     - The table is read from the cached 1.0 build. The new flow is gated at the end of the shift-hold stage, on the tree, the scan shift simulation and the class counts, before a routed build starts (``make gate REFERENCE=<1.0 build>``).
+     - gate-11, committed in runs/hold_recovery.rst before the routed build

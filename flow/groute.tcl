@@ -30,14 +30,17 @@ report_tns -min
 # are routed again incrementally. A first trial ended at -34 ps of setup after
 # one round, since hold buffers, legalization and the new routes moved paths
 # that setup repair had closed; a second round takes up what the first left.
-# Hold margins are the 99th percentile of the global-route estimate's error
-# against the routed extraction at FF in the func mode (runs/hold_recovery.rst,
-# margin correlation): 12 ps at scan inputs, 18 ps elsewhere. A direct scan
-# hop has about 17 ps of its own, so the 20 ps of release 1.0 padded nearly
-# every one of them.
+# The hold margin is the 99th percentile of the global-route estimate's
+# error against the routed extraction at the scan inputs, at FF in the func
+# mode (runs/hold_recovery.rst, margin correlation). A direct scan hop has
+# about 17 ps of its own, so the 20 ps of release 1.0 padded nearly every
+# one of them. repair_timing applies one margin to every endpoint, the scan
+# inputs included, so the other endpoints get the same 12 ps (their 99th
+# percentile is 18 ps, their 90th 7.5 ps); the ECO repairs their tail on the
+# routed extraction.
 source [file dirname [info script]]/hold.tcl
 set scan_hold_margin 12
-set hold_margin 18
+set hold_margin 12
 foreach round {1 2} {
   global_route -start_incremental
   # Slew, capacitance, setup and hold keep margins for the routed wires. With

@@ -272,7 +272,7 @@ Stage        Mode        Scan input  Other  Reason
 ===========  ==========  ==========  =====  ==========================================
 cts          func        10          10     placement estimate right at the median
 shift_hold   shift       5           5      tail left to the ECO's shift session
-groute       func        12          18     99th percentile of the global-route error
+groute       func        12          12     99th percentile of the global-route error
 ECO          func/shift  12          12     route-3: 6.9 ps lost routing changed nets
 ===========  ==========  ==========  =====  ==========================================
 
@@ -281,7 +281,15 @@ With placement parasitics four endpoints in five are estimated within 3 ps
 percentile margin of 23 to 26 ps would put a delay cell on most direct
 hops (column A). The clock tree and shift-hold stages therefore repair the
 bulk only and leave the tail to the global-route repair and the ECO, which
-read better parasitics. This is column B of the prediction.
+read better parasitics. This is close to column B of the prediction.
+
+The global-route stage first ran with 18 ps for the other endpoints (the
+99th percentile of their error). ``repair_timing -hold`` applies its margin
+to every endpoint, so it saw the direct scan hops (about 17 ps) as 2,834
+endpoints to repair with BUFx2 cells, behind the delay cells of the 12 ps
+scan step. That run (route-7) was stopped in its hold repair, and the stage
+now uses 12 ps for every endpoint, leaving the tail of the other endpoints
+to the ECO, which reads the routed extraction.
 
 Gate before routing
 -------------------
