@@ -89,9 +89,13 @@ if {!$retry} {
   # holds scan_en at 0, so only the shift mode sees the scan enable tree.
   source [file dirname [info script]]/hold.tcl
   set guard {}
+  # The func session leaves many paths at its 30 ps setup margin, and one
+  # shift repair can add up to 78 ps at SS to a path (two BUFx2 on
+  # cfg_out_ready in route-5 and route-8, the first driving the port's wire).
+  # The guard therefore keeps every net under 30 + 80 ps of func setup.
   if {$mode eq "shift"} {
     set guard_file $out/func_guard.txt
-    exec env DB=$::env(IN) SPEF=$out/${mode}_before.spef SDC=$::env(FUNC_SDC) OUT=$guard_file \
+    exec env DB=$::env(IN) SPEF=$out/${mode}_before.spef SDC=$::env(FUNC_SDC) OUT=$guard_file GUARD=110 \
       openroad -no_init -exit [file dirname [info script]]/func_guard.tcl >@ stdout 2>@ stderr
     set guard [guarded_nets $guard_file]
   }

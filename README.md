@@ -88,7 +88,7 @@ Nothing stands open: `signoff/pending` is gone, since the release bars allow no 
 | `tests/` | model tests, generated bench vectors, four-state reset testbench, bad inputs for the project's own checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, scan, power grid, placement, stitch, clock tree, shift-mode hold, routing, ECO, fill, GDS, hand-off views and pictures |
-| `scripts/` | the project's own checks: floorplan and scan targets, placement targets (utilization over the L, SLVT share), clock and capture-lane report, LEF and timing-model checks, four-state reset, scan shift; the hand-off manifest, the pin table and the shift-mode power estimate |
+| `scripts/` | the project's own checks: floorplan and scan targets, placement targets (utilization over the L, SLVT share), clock and capture-lane report, LEF and timing-model checks, output port slew, clock tree comparison, four-state reset, scan shift; the hold-buffer cause table and class counts, the hand-off manifest, the pin table, the scan chain table and the shift-mode power estimate |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | design plan, interface specification, verification plan, constraints, floorplan, power, integration notes, design review |
 | `runs/` | run tables and records, the layout pictures, `signoff.csv` |
@@ -113,7 +113,9 @@ for by a project script.
 | `make capture-report`, `make check-views`, `make handoff RUN=name` | the per-lane capture report; the LEF and timing-model checks; the copy of the small views into `handoff/` with a manifest of the large ones |
 | `make layout-picture`, `make routed-picture` | the README picture and the full-wire picture of the final layout |
 | `make signoff` | all of the above and the layout pictures, then the clock report and the capture report at SS and FF, the view checks (LEF and timing model), the placement targets, the scan shift simulation on the final netlist, the four-state reset check, every project check on its bad inputs, and the whole sign-off run; it fails if any of them fails |
-| `make report`, `make stitch`, `make cts`, `make picture` | placed timing, scan stitching, the clock tree stage, the placed picture |
+| `make report`, `make stitch`, `make cts`, `make picture` | placed timing, scan stitching, the clock tree stage (which orders the scan chains again by leaf buffer), the placed picture |
+| `make gate REFERENCE=<release 1.0 build>` | the gate before routing: the clock tree against release 1.0's cell for cell, the scan shift simulation of the shift-hold netlist, and the hold cells by class |
+| `make hold-classes` | the hold cells of the final layout by class of path, stage and cell |
 | `make shift-power` | the shift-mode power estimate on assumed activity |
 | `python3 model/make_cases.py` | regenerates the bench vectors |
 
