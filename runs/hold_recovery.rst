@@ -338,6 +338,74 @@ tail flops. The other classes are within 10% of 1.0 at this point, as
 expected with the same margins. The capture lanes take 3, 3, 3 and 2 cells
 on every bit in the shift mode.
 
+Routed build route-8
+--------------------
+
+Route-8 is the layout of release 1.1. ``make signoff`` ran in a fresh
+clone of a4cca5e with an empty ``build/`` (8 threads on cores 8 to 14)
+through the shift-hold stage, whose databases are those of gate-11. In the
+global-route stage's hold repair it was stopped (the 18 ps margin, above),
+and the same clone and build continued at 70a1998 with ``make signoff`` on
+cores 0 to 7. Its ECO stage then failed its own closing check:
+
+::
+
+    ECO CHECK ss func setup -12.9 ps hold 29.8 ps
+    FAIL ss func setup -12.9 ps under 7.3
+
+The shift session had put two BUFx2 hold buffers on cfg_out_ready, 78 ps
+at SS, on a path that the func session had left at its 30 ps setup margin
+and so outside the 30 ps guard (15 nets were guarded). This is the miss of
+route-5 again, now stopped by the stage instead of by sign-off. The guard
+of the ECO's shift session is now 110 ps (13,759 nets), and the shift
+session was run again by hand at 138d90f on the same func-session
+database, whose code path the change does not touch. Its check passed
+(``ECO CHECK ss func setup 30.0 ps hold 29.8 ps``, FF setup 206.7 ps and
+hold 12.0 ps), and ``make signoff`` went on from the final stage. A single
+``make signoff`` of the release commit from an empty ``build/`` has not
+been run.
+
+Stage by stage (hold cells added, from the stage logs; timing in ps with
+the stage's own parasitics):
+
+===============  ==========  ============  ===============  ================
+Stage            Wall time   Hold cells    Setup SS after   Hold FF after
+===============  ==========  ============  ===============  ================
+cts              4 min 52 s  1,211         +0.7 (placed)    +8.9 (placed)
+shift_hold       about 5 min 401           (shift)          +4.9 (shift)
+groute           20 min 24 s 347           +25.0            +11.9
+droute           28 min 17 s 0
+ECO func         26 min 21 s 216           +30.0            +9.1
+ECO shift        about 20 min 226          +30.0 (func)     +8.3 (shift)
+===============  ==========  ============  ===============  ================
+
+Route-5, for comparison: global route 1 h 5 min 48 s, detailed route 27
+min 27 s, ECO 27 min 44 s and 36 min 42 s.
+
+Hold cells of route-8 by class and cell (``make hold-classes``), against
+1.0 counted the same way (``scripts/hold_classes.tcl`` classes a cell by
+its first load and the driver behind it, so its 1.0 split differs from the
+cause table's, which follows the worst path):
+
+=========================  ======  =======  ===================================
+Class                      1.0     route-8  route-8 cells
+=========================  ======  =======  ===================================
+scan hop under one leaf    1,586   32       32 HB4xp67
+scan hop between leaves    4,233   62       59 HB4xp67, 3 BUFx2
+scan hop between trees     484     2        2 HB4xp67
+scan input from port       27      6        6 HB4xp67
+macro input                1,217   1,465    BUFx2
+port input                 136     144      BUFx2
+capture lane               94      99       BUFx2 (SLVT after the final stage)
+functional                 810     591      BUFx2
+Total                      8,587   2,401
+=========================  ======  =======  ===================================
+
+The scan classes fell from 6,330 to 102 cells. The macro inputs rose by
+248: the 50 ps hold time of the fakeram view is met with BUFx2 cells,
+and the global-route and ECO repairs now add them at 12 ps instead of 20
+ps, so more of them come at the ECO (185) than before (26).
+
 Margin correlation
 ------------------
 
