@@ -92,8 +92,7 @@ proc scan_hop_hold {margin parasitics {passes 4}} {
 # some bits only widens the lane's data-to-clock spread (limit 40 ps). A lane
 # gets hold cells only when every bit gets the same: the smallest buffer,
 # in front of both capture flops of each bit, as many as the worst bit needs.
-set ::hold_lane_cell BUFx2_ASAP7_75t_R
-set ::hold_lane_estimate [dict create ss 27.7 ff 13.7]
+set ::hold_lane_estimate [dict create BUFx2_ASAP7_75t_R {ss 27.7 ff 13.7} BUFx2_ASAP7_75t_SL {ss 17.2 ff 10.1}]
 
 # Lane bits as the AND3 gate output nets behind the cap_lane ports.
 proc lane_gate_nets {lane} {
@@ -183,8 +182,9 @@ proc lane_nets {} {
   return [lsort -unique $names]
 }
 
-proc lane_hold {margin parasitics {passes 3}} {
-  set cell [lindex [get_lib_cells */$::hold_lane_cell] 0]
+proc lane_hold {margin parasitics {passes 3} {cell_name BUFx2_ASAP7_75t_R}} {
+  set cell [lindex [get_lib_cells */$cell_name] 0]
+  set estimate [dict get $::hold_lane_estimate $cell_name]
   set inserted 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set pass_inserted 0
@@ -200,7 +200,7 @@ proc lane_hold {margin parasitics {passes 3}} {
           }
         }
         if {$worst < $margin} {
-          set count [expr {max($count, int(ceil(($margin - $worst) / [dict get $::hold_lane_estimate $corner])))}]
+          set count [expr {max($count, int(ceil(($margin - $worst) / [dict get $estimate $corner])))}]
         }
       }
       if {$count == 0} continue
