@@ -1,3 +1,69 @@
+Release 1.1 (not yet signed off)
+================================
+
+Release 1.1 keeps the RTL, the outline, the macro placement, the placement
+of the logic, the clock tree, the clocks, the modes, the constraints and
+the port pins of release 1.0, and recovers what 1.0's hold repair spent.
+Its flow is in main. The first layout of that flow, route-8, missed two
+sign-off items, and their fixes (7573672) were being run as route-9 when
+this note was written (runs/hold_recovery.rst). Release 1.0 stays the
+current release, and ``handoff/`` keeps its views.
+
+What changed
+------------
+
+- The clock tree stage orders the 16 scan chains again by the leaf buffer
+  of each flop, after the tree's own fixes and before its hold repair
+  (``flow/scan_order.tcl``). The stitch stage is 1.0's, so the tree is
+  built from the same database and comes out cell for cell as 1.0's. 7,256
+  of the 8,027 hops share a leaf (3,483 in 1.0), and one chain crosses
+  between the trees (169 hops in 1.0).
+- Each scan_out pin is driven by a buffer at the pin, with repeaters on the
+  wire from the tail flop. The worst scan_out transition at SS and 10 fF
+  fell from 688.3 to 48.8 ps, under the worst functional output (184.7 ps),
+  which ``make check-views`` now checks (design review L-15 closed).
+- Hold is repaired by class of path (``flow/hold.tcl``): HB4xp67 delay
+  cells only in front of scan inputs, BUFx2 elsewhere, and capture lane
+  cells only on all nine bits alike. The margins follow the correlation
+  of runs/hold_recovery.rst: 10, 5, 12 and 12 ps in the tree, shift-hold,
+  global-route and ECO stages, where 1.0 had 10, 5, 20 and 12 ps.
+- The shift sessions keep the nets with little func setup from their
+  repair: under 30 ps at SS in the shift-hold stage, under 110 ps in the
+  ECO (design review L-13 and R11-3). The ECO stage ends with a func timing
+  of its final parasitics at SS and FF and fails below +7.3 ps of setup or
+  below zero hold. On route-8 this check stopped the first ECO at -12.9 ps
+  (the 30 ps guard of the first try), which is how the 110 ps guard came
+  about.
+- The final stage swaps no cell by name. Its lane walk passes every
+  non-inverting single-input cell and fails on any other cell on a lane
+  path.
+- The clock report takes its lane figures from the capture report's
+  computation (``scripts/lane_spread.tcl``), rounded once to 0.01 ps, so
+  both give the same figure (lane 3 of route-6 reads 21.9 ps in both).
+
+What was run
+------------
+
+- The cause table of 1.0's 8,587 hold buffers and the margin correlation,
+  from the cached 1.0 build (runs/hold_recovery.rst).
+- The gate gate-11 at the end of the shift-hold stage: tree equal to 1.0's
+  cell for cell, scan shift simulation of the new chains, hold cells by
+  class (1,612 against 3,342 in 1.0 at that point).
+- Route-8: ``make signoff`` in a fresh clone with an empty ``build/`` to the
+  global-route stage, stopped there for the margin fix, continued in the
+  same clone and build; its ECO check failed once (func setup -12.9 ps at
+  SS, the 30 ps guard), and the ECO's shift session was run again by hand
+  with the 110 ps guard. Every project step that ran passed, and the sign-off
+  run signoff-record-8 failed slew on one net and shift hold by 0.6 ps on
+  one lane bit at SS.
+- Route-9: the ECO of 7573672 on route-8's earlier stages, in progress.
+
+Not done for 1.1: a single ``make signoff`` from an empty ``build/`` of the
+release commit, the record and release runs on a passing layout, the
+hand-off views and the integration notes of the 1.1 layout, the layout
+picture, and a CI dry run of the 1.1 commits.
+
+
 Release 1.0
 ===========
 

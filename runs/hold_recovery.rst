@@ -368,16 +368,16 @@ been run.
 Stage by stage (hold cells added, from the stage logs; timing in ps with
 the stage's own parasitics):
 
-===============  ==========  ============  ===============  ================
-Stage            Wall time   Hold cells    Setup SS after   Hold FF after
-===============  ==========  ============  ===============  ================
-cts              4 min 52 s  1,211         +0.7 (placed)    +8.9 (placed)
-shift_hold       about 5 min 401           (shift)          +4.9 (shift)
-groute           20 min 24 s 347           +25.0            +11.9
-droute           28 min 17 s 0
-ECO func         26 min 21 s 216           +30.0            +9.1
-ECO shift        about 20 min 226          +30.0 (func)     +8.3 (shift)
-===============  ==========  ============  ===============  ================
+===============  ============  ==========  ==============  ==============
+Stage            Wall time     Hold cells  Setup SS after  Hold FF after
+===============  ============  ==========  ==============  ==============
+cts              4 min 52 s    1,211       +0.7 (placed)   +8.9 (placed)
+shift_hold       about 5 min   401         (shift)         +4.9 (shift)
+groute           20 min 24 s   347         +25.0           +11.9
+droute           28 min 17 s   0
+ECO func         26 min 21 s   216         +30.0           +9.1
+ECO shift        18 min 13 s   226         +30.0 (func)    +8.3 (shift)
+===============  ============  ==========  ==============  ==============
 
 Route-5, for comparison: global route 1 h 5 min 48 s, detailed route 27
 min 27 s, ECO 27 min 44 s and 36 min 42 s.
@@ -405,6 +405,76 @@ The scan classes fell from 6,330 to 102 cells. The macro inputs rose by
 248: the 50 ps hold time of the fakeram view is met with BUFx2 cells,
 and the global-route and ECO repairs now add them at 12 ps instead of 20
 ps, so more of them come at the ECO (185) than before (26).
+
+Sign-off of route-8
+~~~~~~~~~~~~~~~~~~~
+
+Every project step of ``make signoff`` that ran on route-8 passed: the
+clock report, the capture report, the view checks (LEF, timing model within
+0.00 ps at SS and FF, port slew), the placement targets, the scan shift
+simulation of the final netlist with the new chain file (``SCAN SHIFT PASS
+16 chains, 8043 flops``), the four-state reset check, and the bad cases
+that ran before that make was stopped to free its cores (the reset, target,
+clock report, lane walk, ECO check, tree comparison and scan shift cases,
+each failing as expected). The sign-off run signoff-record-8 (``make
+signoff-run SIGNOFF_FLAGS=--record`` in a fresh clone of b9dbe13 with a
+copy of route-8's build, cores 8 to 14) failed two items:
+
+::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst _72062_/B1 0.5412 ns (at most 0.32), _62602_/A1 0.3393 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed
+            fail hold/shift/SS: -0.000618 ns (at least 0), cap_lane1_valid to u_capture.rise_valid[1]$_DFF_P_/D
+
+- The slew: both pins hang on net21785, driven by a BUFx2 (wire21786) that
+  the ECO's func session put on a long net. The shift session's func setup
+  guard listed that net, and since the guard was set ahead of its
+  repair_design it also kept the slew repair off it. The guard now holds
+  around the hold repair only (7573672).
+- The hold: the final stage swaps every cell of the lane paths to SLVT
+  after the ECO, which had timed the lane hold cells as RVT (three BUFx2 on
+  each bit of lane 1). Both ECO sessions now run the lane walk ahead of
+  their hold repair, so that they time the lanes as signed off, and add
+  lane cells in SLVT (7573672).
+
+Everything else passed, with these figures (ps; 1.0 from signoff-release):
+
+=====================================  ======================  ======================
+Figure                                 1.0 (route-6)           route-8
+=====================================  ======================  ======================
+func setup SS / TT / FF                +7.3 / +136.9 / +207.2  +55.1 / +163.3 / +224.7
+func hold SS / TT / FF                 +34.0 / +18.1 / +5.2    +34.0 / +21.0 / +12.9
+shift setup SS                         +1,389.1                +1,395.3
+shift hold SS / TT / FF                +21.9 / +18.1 / +5.2    -0.6 / +15.7 / +6.7
+hold cells                             8,587                   2,401
+cells without fill                     67,190                  60,917
+cell area (um2)                        8,937.0                 8,473.6
+utilization over the L, final          56.3%                   55.2%
+SLVT cells                             2,909 (4.3%)            2,882 (4.7%)
+scan_out transition at the pin, SS     688.3                   48.8
+core_clk insertion SS / FF             341.8 / 233.8           334.8 / 232.9
+core_clk register skew SS / FF         45.0 / 39.7             43.2 / 42.0
+skew over registers and macros SS/FF   68.9 / 57.9             72.1 / 58.9
+lane spread at SS, lanes 0 to 3        28.1, 15.4, 8.2, 21.9   13.2, 7.1, 6.3, 16.0
+global route / ECO wall time           65 min / 64 min         20 min / 45 min
+=====================================  ======================  ======================
+
+The skew over registers and macros rose by 3.2 ps at SS (limit 80): the
+tree is 1.0's cell for cell, and the earliest macro clock (u_drive_ram3)
+came about 10 ps earlier with the routing of the new layout, while the
+latest register came 7 ps earlier. The register skew at FF rose by 2.3 ps
+for the same reason. Route-5's ECO times are those of its record (27 min
+44 s and 36 min 42 s).
+
+Route-9
+~~~~~~~
+
+Route-9 is the ECO of 7573672 on route-8's stages up to the detailed
+route, in the working build ``/var/cache/seymouria-dpd/build12``. Its tree
+stage ran again after the change to ``flow/hold.tcl`` and gave a database
+byte for byte route-8's, and the global-route and detailed-route databases
+are route-8's copies, stamped by hand for the new input hashes.
 
 Margin correlation
 ------------------

@@ -159,6 +159,33 @@ tree, failed), ``clock_tree.rst`` (tree trials and the final tree),
      - 0 router markers
      - 67,190
      - 8,937
+   * - gate-11
+     - a4cca5e (working build, stages to the stitch copied from route-6's build)
+     - shift-hold stage: tree equal to 1.0's, scan shift simulation of the new chains passes (runs/hold_recovery.rst)
+     - +0.7 / 0 (placed, tree stage)
+     - +4.9 (shift, placed)
+     -
+     -
+     - 1,612 hold cells so far
+     -
+   * - route-7
+     - a4cca5e (working build, continued from gate-11)
+     - stopped in the global-route stage's hold repair (2,834 endpoints under the 18 ps margin, most of them direct scan hops)
+     - -167.9 before repair (global route)
+     -
+     -
+     -
+     -
+     -
+   * - route-8
+     - a4cca5e to the shift-hold stage in a fresh clone with an empty ``build/``, then 70a1998 in the same clone; ECO shift session again at 138d90f
+     - sign-off run signoff-record-8: slew on one net and shift hold -0.6 ps at SS failed, every other item passed (runs/hold_recovery.rst)
+     - +55.1 / 0
+     - +12.9 (func), +6.7 (shift)
+     - 0
+     - 0 router markers
+     - 60,917
+     - 8,474
 
 The CI run of d33d62a in a fresh clone (``bash .ci/run`` with an empty
 HOME) took 28 min 38 s and ended ``7 passed, 0 failed``. Its placed

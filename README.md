@@ -1,6 +1,8 @@
 # seymouria-dpd
 
-Release 1.0: commit f801441, signed off by the release run signoff-release (`SIGNOFF PASS`, release bars); see doc/release.rst.
+Release 1.0: commit f801441, signed off by the release run signoff-release (`SIGNOFF PASS`, release bars); see doc/release.rst. Release 1.1 (scan path and hold recovery) is in main but not yet signed off: its layout route-8 missed two sign-off items, whose fixes are in 7573672 and being run as route-9 (runs/hold_recovery.rst). The hand-off views in `handoff/` are release 1.0's.
+
+To rebuild release 1.0: `git clone` this repository, `git checkout f801441`, and run `make signoff` with an empty `build/` (3 h 39 min at 8 threads for route-6, largest process 16.2 GB); then `make signoff-run SIGNOFF_FLAGS=--record` and `make signoff-run SIGNOFF_FLAGS=--release` as separate runs.
 
 seymouria-dpd is the iterative learning predistortion engine of a coherent
 transmitter DSP. It streams a 1,024-sample drive frame per tributary (XI,
@@ -42,7 +44,33 @@ gives the endpoint classes); nothing else in `rtl/` changed.
 
 The design is flat, so the sign-off command's timing is the flat timing.
 
-## Targets and results
+## Release 1.1 status
+
+Release 1.1 keeps the RTL, outline, macro and logic placement, clock tree,
+clocks, modes, constraints and pins of 1.0, orders the scan chains again by
+leaf buffer inside the clock tree stage, drives scan_out from buffers at
+the pins, repairs hold by class of path with the margins of a correlation
+run, guards the func setup in the shift sessions and ends the ECO with a
+func timing. runs/hold_recovery.rst holds the cause table, the gate and the
+routed builds. Figures of route-8 (b9dbe13, sign-off run signoff-record-8)
+against release 1.0:
+
+| figure | 1.0 (route-6) | 1.1 target | route-8 |
+|---|---|---|---|
+| hold buffers | 8,587 | at most 4,293 | 2,401 |
+| scan_out transition at the pin, SS, 10 fF | 688.3 ps | no more than the worst functional output | 48.8 ps (worst functional output 184.7 ps) |
+| func setup slack at SS | +7.3 ps | +7.3 ps or more | +55.1 ps |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | not yet: slew 541 ps at one pin (limit 320) and shift hold -0.6 ps at SS on cap_lane1_valid; fixed in 7573672 (route-9) |
+| cells, cell area | 67,190, 8,937.0 um2 | given | 60,917, 8,473.6 um2 |
+| core_clk insertion, skew over registers and macros, SS | 341.8 ps, 68.9 ps | given | 334.8 ps, 72.1 ps (the earliest macro clock 10 ps earlier with the new routing) |
+| lane spreads at SS | 28.1, 15.4, 8.2, 21.9 ps | given | 13.2, 7.1, 6.3, 16.0 ps |
+| global route, ECO wall time | 65 min, 64 min | given | 20 min, 45 min |
+
+Power, IR drop and port register skew of route-8 are in its sign-off
+record (runs/hold_recovery.rst). A single `make signoff` of the 1.1 flow
+from an empty `build/` and the release run have not been run.
+
+## Targets and results (release 1.0)
 
 Each figure names its run (runs/runs.rst, runs/signoff_runs.rst,
 runs/clock_tree.rst, runs/closure_route5.rst) and the commit whose flow
@@ -58,7 +86,7 @@ made it. SS is the slow corner (0.63 V, 100 C), FF the fast one.
 | port budgets | drive 430 ps, configuration 470 ps, lanes 300 ps around each edge | met; port registers within 47.05 ps of the mean arrival: 0 of 424 over, worst 14.2 ps at SS | signoff-release, f801441 |
 | core_clk insertion | at most 350 ps | 341.8 ps at SS, 233.8 ps at FF | clock report of route-6, 95efa6a |
 | core_clk skew | at most 80 ps over registers and macros | registers 45.0 ps at SS, 39.7 at FF; over registers and macros 68.9 ps at SS, 57.9 at FF; macro lead 30.1 ps at SS | clock report of route-6, 95efa6a |
-| cap_clk insertion, lane skew | at most 350 ps; each lane's data-to-clock spread at most 40 ps | 140.0 ps; lanes 28.1, 15.4, 8.2, 21.8 ps at SS, at most 14.0 ps at FF; setup and hold met on both edges (route-5 read lane 0 at 41.3 ps before the lane buffers were swapped) | capture report of route-6, 95efa6a |
+| cap_clk insertion, lane skew | at most 350 ps; each lane's data-to-clock spread at most 40 ps | 140.0 ps; lanes 28.1, 15.4, 8.2, 21.9 ps at SS (capture report; the clock report of that time printed lane 3 as 21.8 from unrounded arrivals, and both now share one computation), at most 14.0 ps at FF; setup and hold met on both edges (route-5 read lane 0 at 41.3 ps before the lane buffers were swapped) | capture report of route-6, 95efa6a |
 | clock pin slew | 60 ps at TT (sign-off) | 33.9 ps worst at TT, 0 of 8,043 pins over | signoff-release, f801441 |
 | slew, capacitance | Liberty's limits | no pin over its limit in either mode at SS, TT or FF (worst 249.0 ps at SS against 320); capacitance met | signoff-release, f801441 |
 | standard cells | about 50,000 | 52,712 at synthesis; 67,190 in the final layout without fill, of which 8,587 hold buffers | synthesis and targets of route-6, 95efa6a |
