@@ -188,7 +188,7 @@ covers it (runs/runs.rst, runs/signoff_runs.rst).
      - serious
      - Route-5 missed setup at SS by 23.6 ps from cfg_out_ready to cfg_out_valid: the shift session of the ECO, which times only the shift mode, put two RVT hold buffers on that input. The same blind spot padded the FIFO crossing of route-4 (L-9).
      - Release 1.0: the final stage swaps those two buffers and the path's input and repair buffers to SLVT (routes kept). Release 1.1 flow: see R11-3; the ECO's closing check stopped route-8's first shift session on the same path (-12.9 ps), and the guard of the ECO's shift session was raised to 110 ps.
-     - sign-off slack on route-5c: +7.3 ps at SS; route-8: +55.1 ps at SS (signoff-record-8)
+     - sign-off slack on route-5c: +7.3 ps at SS; route-8: +22.0 ps at SS (signoff-record-8)
    * - L-14
      - serious
      - The Liberty model of route-5c read the early clock-to-output of the drive and configuration outputs up to 161.2 ps (SS) and 102.3 ps (FF) after the flat block, which hides hold misses at the chip: write_timing_model keeps one arc an edge, the latest, and these outputs leave through a select of two registers. scan_out read up to 51.2 ps early, since the model adds the load without the wire to the pin. The check's query also missed cfg_out_data[32] rise.
@@ -218,7 +218,7 @@ covers it (runs/runs.rst, runs/signoff_runs.rst).
      - serious
      - A hold buffer accepted by the shift session against func setup without its wire can lose about 27 ps once routed, and the worst func path had +7.3 ps at SS. The ECO timed only the shift mode after its shift session, so the miss showed first at sign-off, as in route-5. A merged mode would leave test_mode free and put the reset bypass on every register.
      - Separate sessions stay. The shift sessions of the shift-hold stage and of the ECO keep every net with less than 30 ps of func setup at SS, read by a func timing of the same database (``flow/func_guard.tcl``), from their repair with set_dont_touch. The ECO stage ends with a func timing of its final parasitics at SS and FF (``flow/eco_check.tcl``) and fails below +7.3 ps of setup or below zero hold.
-     - ``tests/faults/eco_check_bad.sh`` (the 1.0 final database with its worst path swapped to RVT reads -61.5 ps at SS and fails); route-8's ECO check (failed at -12.9 ps with the 30 ps guard, passed at +30.0 ps with the 110 ps guard); sign-off of route-8: func setup +55.1 ps at SS
+     - ``tests/faults/eco_check_bad.sh`` (the 1.0 final database with its worst path swapped to RVT reads -61.5 ps at SS and fails); route-8's ECO check (failed at -12.9 ps with the 30 ps guard, passed at +30.0 ps with the 110 ps guard); sign-off of route-8: func setup +22.0 ps at SS (cfg_in_valid to cfg_out_valid)
    * - R11-4
      - serious
      - One hold cell chosen by delay per area would pick the HB4xp67 (about 67 ps at SS) for every path. One such cell on a lane bit breaks the 40 ps lane spread, and on cfg_out_ready the step does not fit. The cfg_out_ready buffers of route-5 were asked for at SS, not FF.

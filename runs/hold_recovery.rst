@@ -443,8 +443,8 @@ Everything else passed, with these figures (ps; 1.0 from signoff-release):
 =====================================  ======================  ======================
 Figure                                 1.0 (route-6)           route-8
 =====================================  ======================  ======================
-func setup SS / TT / FF                +7.3 / +136.9 / +207.2  +55.1 / +163.3 / +224.7
-func hold SS / TT / FF                 +34.0 / +18.1 / +5.2    +34.0 / +21.0 / +12.9
+func setup SS / TT / FF                +7.3 / +136.9 / +207.2  +22.0 / +149.2 / +215.1
+func hold SS / TT / FF                 +34.0 / +18.1 / +5.2    +29.8 / +18.3 / +12.0
 shift setup SS                         +1,389.1                +1,395.3
 shift hold SS / TT / FF                +21.9 / +18.1 / +5.2    -0.6 / +15.7 / +6.7
 hold cells                             8,587                   2,401
@@ -457,6 +457,9 @@ core_clk insertion SS / FF             341.8 / 233.8           334.8 / 232.9
 core_clk register skew SS / FF         45.0 / 39.7             43.2 / 42.0
 skew over registers and macros SS/FF   68.9 / 57.9             72.1 / 58.9
 lane spread at SS, lanes 0 to 3        28.1, 15.4, 8.2, 21.9   13.2, 7.1, 6.3, 16.0
+power (bench workload, TT)             131.9 mW                131.7 mW
+IR drop, worst rail                    1.65%                   1.64% (VSS)
+wire length (sign-off)                 649,867 um              642,037 um
 global route / ECO wall time           65 min / 64 min         20 min / 45 min
 =====================================  ======================  ======================
 

@@ -180,8 +180,8 @@ tree, failed), ``clock_tree.rst`` (tree trials and the final tree),
    * - route-8
      - a4cca5e to the shift-hold stage in a fresh clone with an empty ``build/``, then 70a1998 in the same clone; ECO shift session again at 138d90f
      - sign-off run signoff-record-8: slew on one net and shift hold -0.6 ps at SS failed, every other item passed (runs/hold_recovery.rst)
-     - +55.1 / 0
-     - +12.9 (func), +6.7 (shift)
+     - +22.0 / 0
+     - +12.0 (func), +6.7 (shift)
      - 0
      - 0 router markers
      - 60,917

@@ -59,15 +59,16 @@ against release 1.0:
 |---|---|---|---|
 | hold buffers | 8,587 | at most 4,293 | 2,401 |
 | scan_out transition at the pin, SS, 10 fF | 688.3 ps | no more than the worst functional output | 48.8 ps (worst functional output 184.7 ps) |
-| func setup slack at SS | +7.3 ps | +7.3 ps or more | +55.1 ps |
+| func setup slack at SS | +7.3 ps | +7.3 ps or more | +22.0 ps (cfg_in_valid to cfg_out_valid) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | not yet: slew 541 ps at one pin (limit 320) and shift hold -0.6 ps at SS on cap_lane1_valid; fixed in 7573672 (route-9) |
 | cells, cell area | 67,190, 8,937.0 um2 | given | 60,917, 8,473.6 um2 |
 | core_clk insertion, skew over registers and macros, SS | 341.8 ps, 68.9 ps | given | 334.8 ps, 72.1 ps (the earliest macro clock 10 ps earlier with the new routing) |
 | lane spreads at SS | 28.1, 15.4, 8.2, 21.9 ps | given | 13.2, 7.1, 6.3, 16.0 ps |
 | global route, ECO wall time | 65 min, 64 min | given | 20 min, 45 min |
 
-Power, IR drop and port register skew of route-8 are in its sign-off
-record (runs/hold_recovery.rst). A single `make signoff` of the 1.1 flow
+In signoff-record-8 the power read 131.7 mW (131.9 in 1.0), the IR drop
+1.64% on the worst rail, VSS (1.65%), the wire length 642,037 um (649,867), and the clock
+items, the port register skew among them, passed 13 of 13. A single `make signoff` of the 1.1 flow
 from an empty `build/` and the release run have not been run.
 
 ## Targets and results (release 1.0)
