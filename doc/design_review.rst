@@ -223,7 +223,7 @@ covers it (runs/runs.rst, runs/signoff_runs.rst).
      - serious
      - One hold cell chosen by delay per area would pick the HB4xp67 (about 67 ps at SS) for every path. One such cell on a lane bit breaks the 40 ps lane spread, and on cfg_out_ready the step does not fit. The cfg_out_ready buffers of route-5 were asked for at SS, not FF.
      - The cell is chosen per class of path (``flow/hold.tcl``): HB4xp67_ASAP7_75t_R only in front of scan inputs, lifted from dont-use by its exact name for that step; BUFx2_ASAP7_75t_R for every other path; a capture lane gets hold cells only on all nine bits alike. The cause table gives the asking corner of each class (FF for 98% of 1.0's buffers), and the margins come from the correlation of runs/hold_recovery.rst.
-     - ``scripts/hold_classes.tcl`` on gate-11 and route-8 (2,401 hold cells: 99 HB4xp67 on scan branches, 3 BUFx2 there, the rest BUFx2); capture report of route-8 (lanes 13.2, 7.1, 6.3 and 16.0 ps at SS). Open: signoff-record-8 found shift hold -0.6 ps at SS on cap_lane1_valid, since the final stage's SLVT swap came after the ECO's hold repair; the ECO now swaps first (7573672, route-9)
+     - ``scripts/hold_classes.tcl`` on gate-11 and route-8 (2,401 hold cells: 99 HB4xp67 on scan branches, 3 BUFx2 there, the rest BUFx2); capture report of route-8 (lanes 13.2, 7.1, 6.3 and 16.0 ps at SS). Open: signoff-record-8 found shift hold -0.6 ps at SS on cap_lane1_valid, since the final stage's SLVT swap came after the ECO's hold repair; the ECO now swaps first (7573672), and route-9 read +13.7 ps there (slack and electrical pass)
    * - R11-5
      - serious
      - The cause table needs a 1.0 database, and a 1.0 rebuild followed by a new build does not fit a six-hour session, while only one ECO may run at a time on this machine. Four coupled changes judged only after a full routed build would leave no time for a second attempt.

@@ -5,8 +5,8 @@ Release 1.1 keeps the RTL, the outline, the macro placement, the placement
 of the logic, the clock tree, the clocks, the modes, the constraints and
 the port pins of release 1.0, and recovers what 1.0's hold repair spent.
 Its flow is in main. The first layout of that flow, route-8, missed two
-sign-off items, and their fixes (7573672) were being run as route-9 when
-this note was written (runs/hold_recovery.rst). Release 1.0 stays the
+sign-off items. Their fixes (7573672) passed those two items on route-9,
+whose whole sign-off run has not been made (runs/hold_recovery.rst). Release 1.0 stays the
 current release, and ``handoff/`` keeps its views.
 
 What changed
@@ -56,12 +56,18 @@ What was run
   with the 110 ps guard. Every project step that ran passed, and the sign-off
   run signoff-record-8 failed slew on one net and shift hold by 0.6 ps on
   one lane bit at SS.
-- Route-9: the ECO of 7573672 on route-8's earlier stages, in progress.
+- Route-9: the ECO of 7573672 on route-8's stages up to the detailed
+  route. Its ECO check passed (func setup +30.2 ps at SS), and a sign-off
+  run of slack and electrical only passed both (shift hold +13.7 ps at SS,
+  no pin over its slew limit). 2,437 hold cells.
+
+- CI: a dry run of 14c1834 in a fresh clone with an empty HOME ended ``8
+  passed, 0 failed`` in 37 min 53 s.
 
 Not done for 1.1: a single ``make signoff`` from an empty ``build/`` of the
-release commit, the record and release runs on a passing layout, the
-hand-off views and the integration notes of the 1.1 layout, the layout
-picture, and a CI dry run of the 1.1 commits.
+release commit, the whole sign-off run, the record and the release run on
+a passing layout, the hand-off views and the integration notes of the 1.1
+layout, and the layout picture.
 
 
 Release 1.0

@@ -479,6 +479,20 @@ stage ran again after the change to ``flow/hold.tcl`` and gave a database
 byte for byte route-8's, and the global-route and detailed-route databases
 are route-8's copies, stamped by hand for the new input hashes.
 
+- ECO func session: 21 delay cells and 195 BUFx2, as in route-8; the lane
+  walk swapped the 135 lane-path cells to SLVT first. The shift session
+  added one SLVT BUFx2 on every bit of the four lanes (36) and 225 others.
+  Its check read ``ECO CHECK ss func setup 30.2 ps hold 29.8 ps`` and FF
+  setup 206.5 ps, hold 12.0 ps. The final stage found nothing left to swap.
+- Hold cells: 2,437.
+- A sign-off run of the two items that route-8 failed (``signoff run
+  --only slack,electrical``, out folder ``signoff/r9``) passed both:
+  electrical 13 of 13 and slack 36 of 36. Func setup +21.9, +149.0 and
+  +214.9 ps and hold +29.8, +18.3 and +12.0 ps at SS, TT and FF; shift
+  hold +13.7, +16.2 and +5.9 ps.
+- The views stage, the project checks and the whole sign-off run of
+  route-9 had not ended when this record was written.
+
 Margin correlation
 ------------------
 

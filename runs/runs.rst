@@ -186,6 +186,15 @@ tree, failed), ``clock_tree.rst`` (tree trials and the final tree),
      - 0 router markers
      - 60,917
      - 8,474
+   * - route-9
+     - 7573672 (route-8's stages to the detailed route, stamped by hand)
+     - ECO, final, GDS; sign-off of slack and electrical only passed (runs/hold_recovery.rst)
+     - +21.9 / 0
+     - +12.0 (func), +5.9 (shift)
+     - 0
+     - 0 router markers
+     - 2,437 hold cells
+     -
 
 The CI run of d33d62a in a fresh clone (``bash .ci/run`` with an empty
 HOME) took 28 min 38 s and ended ``7 passed, 0 failed``. Its placed

@@ -1,6 +1,6 @@
 # seymouria-dpd
 
-Release 1.0: commit f801441, signed off by the release run signoff-release (`SIGNOFF PASS`, release bars); see doc/release.rst. Release 1.1 (scan path and hold recovery) is in main but not yet signed off: its layout route-8 missed two sign-off items, whose fixes are in 7573672 and being run as route-9 (runs/hold_recovery.rst). The hand-off views in `handoff/` are release 1.0's.
+Release 1.0: commit f801441, signed off by the release run signoff-release (`SIGNOFF PASS`, release bars); see doc/release.rst. Release 1.1 (scan path and hold recovery) is in main but not yet signed off: its layout route-8 missed two sign-off items, whose fixes (7573672) passed those items on route-9 in a sign-off run of slack and electrical only (runs/hold_recovery.rst). The hand-off views in `handoff/` are release 1.0's.
 
 To rebuild release 1.0: `git clone` this repository, `git checkout f801441`, and run `make signoff` with an empty `build/` (3 h 39 min at 8 threads for route-6, largest process 16.2 GB); then `make signoff-run SIGNOFF_FLAGS=--record` and `make signoff-run SIGNOFF_FLAGS=--release` as separate runs.
 
@@ -60,7 +60,7 @@ against release 1.0:
 | hold buffers | 8,587 | at most 4,293 | 2,401 |
 | scan_out transition at the pin, SS, 10 fF | 688.3 ps | no more than the worst functional output | 48.8 ps (worst functional output 184.7 ps) |
 | func setup slack at SS | +7.3 ps | +7.3 ps or more | +22.0 ps (cfg_in_valid to cfg_out_valid) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | not yet: slew 541 ps at one pin (limit 320) and shift hold -0.6 ps at SS on cap_lane1_valid; fixed in 7573672 (route-9) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | route-8: 27 passed, failed slew 541 ps at one pin (limit 320) and shift hold -0.6 ps at SS on cap_lane1_valid. Route-9 (7573672, ECO on route-8's routed stages): slack 36 of 36 and electrical 13 of 13 pass (shift hold +13.7 ps at SS, func setup +21.9 ps), 2,437 hold cells; its whole sign-off run is not done |
 | cells, cell area | 67,190, 8,937.0 um2 | given | 60,917, 8,473.6 um2 |
 | core_clk insertion, skew over registers and macros, SS | 341.8 ps, 68.9 ps | given | 334.8 ps, 72.1 ps (the earliest macro clock 10 ps earlier with the new routing) |
 | lane spreads at SS | 28.1, 15.4, 8.2, 21.9 ps | given | 13.2, 7.1, 6.3, 16.0 ps |
