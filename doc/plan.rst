@@ -4,7 +4,7 @@ seymouria-dpd design plan
 seymouria-dpd is the iterative learning predistortion engine of the coherent
 transmitter DSP. One engine serves both polarizations. A 1,024-sample
 training frame per tributary (XI, XQ, YI, YQ) repeats on the line. Each
-iteration we stream the drive frame to the transmit pattern buffer, capture
+iteration the block streams the drive frame to the transmit pattern buffer, capture
 the loopback from the monitor receiver with fourfold averaging, find the
 loopback delay, form the error against the target frame, filter the error in
 the frequency domain, and add the filtered error, scaled by the learning
@@ -454,7 +454,7 @@ The outline is an L inside a 2:1 bounding box of width ``W`` and height
 notch), which holds no rows, cells, supply shapes or routing. Signals route
 on M2 to M7.
 
-Macro area is 16 x 702.2 + 3 x 1,404.5 + 351.1 = 15,800 um2. We estimated
+Macro area is 16 x 702.2 + 3 x 1,404.5 + 351.1 = 15,800 um2. The estimate was
 about 9,500 scan flops (3,080 of them in the macro wrappers) and 40,000
 logic cells at about 0.12 um2, about 8,500 um2 of cells. At a starting
 utilization of 53%, ``(8,500 + 15,800) / 0.53 = 45,850 um2``, and the L is

@@ -65,12 +65,12 @@ Current
 -------
 
 The macros draw 2.5 mW per 256x64, 4 mW per 256x128 and 1.5 mW per 256x32,
-53.5 mW in all, at up to 3.6 W/mm2 of macro area. For the cells we took the
+53.5 mW in all, at up to 3.6 W/mm2 of macro area. For the cells the estimate took the
 placed netlist at the typical corner with every clock gate open and 10% of
 the clock on every other net. That gave 20 mW (flops 11.7 mW, logic
 6.4 mW, clock nets 2.2 mW), about 2.6 W/mm2 of cell area. The same settings
 on the first placement, a larger netlist, gave 105 mW for the flops alone,
-and we have not traced the difference. We therefore size the grid for
+and the difference has not been traced. The grid is therefore sized for
 5 W/mm2 everywhere, which covers the macros and the densest cells with
 margin. At 0.70 V this is a current density of J = 7.1 uA per 1000 um2.
 

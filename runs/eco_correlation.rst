@@ -3,8 +3,8 @@ Global-route estimate against routed extraction
 
 Route-3 repaired its global routes with margins (setup 25 ps, hold 15 ps)
 and then lost 7.8 ps of setup and 14.8 ps of hold once the block was
-detailed-routed and extracted. We compared the two views of the same
-netlist to set the margins of the global-route repair and of the ECO.
+detailed-routed and extracted. The two views of the same
+netlist were compared to set the margins of the global-route repair and of the ECO.
 
 Runs, all in a scratch folder with 4 threads:
 
@@ -98,7 +98,7 @@ Layer RC
 --------
 
 The estimate takes each layer's RC from ``setRC.tcl``. For the extraction
-we fitted each layer's resistance and capacitance per um by least squares
+each layer's resistance and capacitance per um were fitted by least squares
 over the nets longer than 5 um (13,829 nets), against their routed length
 per layer and via count. The same fit on the estimate's own SPEF returns the
 ``setRC.tcl`` resistances within 4% on M2 to M6 and the capacitances within

@@ -3,9 +3,9 @@ Hold recovery
 
 The routed layout of release 1.0 carries 8,587 hold buffers (8,586
 BUFx2 and one BUFx6f, 24 of the BUFx2 swapped to SLVT by the final stage).
-We put every one of them in a class by the stage that added it, the corner
-whose miss asked for it and the path it sits on, and we compared the hold
-slack that each stage estimates with the routed extraction, to set the
+Every one of them is put in a class by the stage that added it, the corner
+whose miss asked for it and the path it sits on, and the hold
+slack that each stage estimates is compared with the routed extraction, to set the
 margins of the next flow.
 
 Every figure below comes from the cached 1.0 build, read only, and from
@@ -89,7 +89,7 @@ for the capture lanes in the shift mode, 63 hops between the trees and 14
 port inputs. For 489 buffers (469 of the global-route stage, 19 of the clock
 tree stage, one of the ECO shift session) the reconstructed input shows no
 slack below the margin at either corner. They are classed at their worse
-corner. For the global-route stage this is expected, since our timing uses
+corner. For the global-route stage this is expected, since this timing uses
 placement parasitics where the stage used global routes and repaired in two
 rounds.
 
@@ -97,7 +97,7 @@ Slack without the buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The three largest classes are the scan hops between leaves, the macro
-inputs and the scan hops under one leaf. We removed all 8,587 buffers from
+inputs and the scan hops under one leaf. All 8,587 buffers were removed from
 a copy of the final database in memory (``remove_buffers`` with the names
 as separate words, checked against the change in the instance count) and
 timed it with placement parasitics in each mode. The deficit is the stage
@@ -163,7 +163,7 @@ These paths give the causes:
 Hold cells
 ~~~~~~~~~~
 
-We measured both cells on the hold buffer ``hold19051``, which alone drives
+Both cells were measured on the hold buffer ``hold19051``, which alone drives
 the SI pin of ``errm_rdata[348]`` (SDFHx1, 0.5 fF of load with its wire),
 with ``replace_cell`` and ``report_dcalc``. The delays below are the
 library figures, and hold timing applies the 0.95 early derate on top.
@@ -202,8 +202,8 @@ below are rough.
 
 The count depends mostly on the scan-input margin. Every direct hop has
 about +17.4 ps at FF, so a margin above that puts a delay cell on most
-hops under one leaf, and a margin below it puts one on almost none. We
-give three sets of margins from the correlation below, each applied to
+hops under one leaf, and a margin below it puts one on almost none. Three
+sets of margins are given from the correlation below, each applied to
 the placement slack of both modes:
 
 - A, placement margins: 24 ps at scan inputs and 26 ps elsewhere (the
@@ -496,7 +496,7 @@ are route-8's copies, stamped by hand for the new input hashes.
 Margin correlation
 ------------------
 
-We timed the final database in each mode three ways: with placement
+The final database was timed in each mode three ways: with placement
 parasitics (``estimate_parasitics -placement``), with the sign-off SPEF
 (``views/seymouria_dpd.spef``, one corner a session) and with a fresh
 ``global_route`` on the copy in memory followed by ``estimate_parasitics
@@ -555,7 +555,7 @@ The placement estimate is right at the median but misses a tail of long
 hops by more than 20 ps, so its 99th percentile margin is larger than the
 intrinsic slack of a short hop. The global-route estimate halves that tail
 at the scan inputs in the func mode. In the shift mode its tail stays near
-20 ps at FF, and we did not look into why. The ECO sessions read the extraction of their input,
+20 ps at FF, and the cause was not looked into. The ECO sessions read the extraction of their input,
 and their error comes only from the routing of the changed nets, which this
 comparison does not cover.
 

@@ -18,7 +18,7 @@ The whole block came out at twice the specified size.
 Buffers and inverters are 14,619 of the cells. Cell area without the macros
 is about 12,980 um2, against the plan's estimate of 8,500.
 
-We then synthesized every unit alone with the same script to find where the
+Every unit was then synthesized alone with the same script to find where the
 cells go:
 
 .. list-table::
