@@ -6,7 +6,7 @@ HANDOFF := handoff
 RUN ?=
 HANDOFF_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_ss_early.lib $(TOP)_ff.lib $(TOP)_ff_early.lib $(TOP).func.sdc $(TOP).shift.sdc capture_report.rst
 
-.PHONY: check-views check-views-faults handoff
+.PHONY: check-views check-views-faults handoff model-load
 
 # Both checks run even when the first fails.
 check-views: $(VIEWS)/$(TOP).lef
@@ -18,6 +18,20 @@ check-views: $(VIEWS)/$(TOP).lef
 	  > $(VIEWS)/check_timing_model.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL|NOTE)' $(VIEWS)/check_timing_model.log || { tail -5 $(VIEWS)/check_timing_model.log; status=1; }; \
 	python3 scripts/port_slew.py $(VIEWS)/model_work/flat_ss.txt || status=1; \
+	test $$status -eq 0
+
+# The models against the flat block with 2 fF and with 30 fF on every
+# output (a study of the model away from the 10 fF that it is matched at;
+# the differences are printed, not judged).
+MODEL_LOADS ?= 2 30
+model-load: $(VIEWS)/$(TOP).lef
+	@status=0; \
+	for load in $(MODEL_LOADS); do \
+	  LOAD=$$load VIEWS=$(VIEWS) DB=$(BUILD)/final/$(TOP).odb openroad -no_init -exit scripts/check_timing_model.tcl \
+	    > $(VIEWS)/model_load_$$load.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|NOTE load)' $(VIEWS)/model_load_$$load.log || status=1; \
+	  ! grep -q '^FAIL' $(VIEWS)/model_load_$$load.log || status=1; \
+	done; \
 	test $$status -eq 0
 
 check-views-faults: $(VIEWS)/$(TOP).lef

@@ -5,7 +5,13 @@ set top seymouria_dpd
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "$::env(BUILD)/views"}]
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$::env(BUILD)/final/$top.odb"}]
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "ss ff"}]
-set work $views/model_check
+# LOAD (fF) times both sides with that load on every output in place of
+# the constraints' 10 fF, in a work folder of its own. The models are
+# matched to the flat block at 10 fF only, so at another load the
+# differences are a study of the model's error, not a check: they are
+# printed as NOTE lines and only a failed session or a missing input fails.
+set load [expr {[info exists ::env(LOAD)] ? $::env(LOAD) : ""}]
+set work [expr {$load eq "" ? "$views/model_check" : "$views/model_load_$load"}]
 # TOLERANCES (ps)
 # Check arcs and insertion are carried into the model as timed. The
 # clock-to-output tables of the late and the early library are moved onto
@@ -39,7 +45,7 @@ if {![info exists ::env(SIDE)]} {
     foreach side {flat model} {
       set tool [expr {$side eq "flat" ? "openroad" : "sta"}]
       set log $work/${side}_$corner.log
-      if {[catch {exec env SIDE=$side CORNER=$corner VIEWS=$views DB=$database \
+      if {[catch {exec env SIDE=$side CORNER=$corner VIEWS=$views DB=$database LOAD=$load \
           $tool -no_init -exit [info script] > $log 2>@1}]} {
         puts "FAIL $side $corner: the timing session failed (see $log)"
         exit 1
@@ -71,6 +77,9 @@ if {![info exists ::env(SIDE)]} {
     set pins [get_pins model/*]
   }
   read_sdc $views/$top.func_model.sdc
+  if {$load ne ""} {
+    set_load $load [all_outputs]
+  }
   set_propagated_clock [all_clocks]
   # The model is written with every derate set aside, so both sides are
   # timed without them.
@@ -151,7 +160,11 @@ if {![info exists ::env(SIDE)]} {
 # COMPARISON
 set failed 0
 proc result {passed text} {
-  global failed
+  global failed load
+  if {$load ne ""} {
+    puts "NOTE load $load fF: $text"
+    return
+  }
   if {!$passed} {
     set failed 1
   }
@@ -289,6 +302,12 @@ foreach corner $corners {
         set flat [dict get $values(flat) $key]
         set model [dict get $values(model) $key]
         set difference [expr {$model - $flat}]
+        if {$check in {output_max output_min}} {
+          set group [expr {[string match scan_out* [lindex $key 1]] ? "scan_out" : "other outputs"}]
+          if {![info exists output_worst($group)] || abs($difference) > abs($output_worst($group))} {
+            set output_worst($group) $difference
+          }
+        }
         puts $comparison [format "%-60s %10.2f %10.2f %8.2f" $key $flat $model $difference]
         if {abs($difference) > abs($worst)} {
           set worst $difference
@@ -306,6 +325,18 @@ foreach corner $corners {
   }
 
   close $comparison
+  if {$load ne ""} {
+    foreach group {"other outputs" scan_out} {
+      if {![info exists output_worst($group)]} {
+        puts "FAIL $tag $group: no clock-to-output item compared"
+        set failed 1
+        continue
+      }
+      puts [format "NOTE load %s fF: %s clock-to-output on %s, worst difference %.2f ps" \
+        $load $tag $group $output_worst($group)]
+    }
+    array unset output_worst
+  }
 
   # Capture lanes
   set lanes [lsort -dictionary [lsearch -all -inline [dict keys $ports(flat)] cap_lane*]]
