@@ -276,3 +276,40 @@ at SS, TT and FF in func and +21.9, +18.1 and +5.2 ps in shift, shift setup
 +1,389.1 ps at SS, power 131.9 mW, IR drop 1.65% (11.6 mV), DRC 0
 violations (62,666 stock markers), wire length 649,867 um, die area
 61,222 um2.
+
+route-10 and release 1.1
+------------------------
+
+``make signoff`` ran as one command in a fresh clone of 82e2fdc with an
+empty ``build/`` (8 threads on cores 0 to 7; 2 h 59 min 48 s, largest
+process 16.0 GB) and built layout route-10 (runs/hold_recovery.rst). Every
+project step passed. Its sign-off run (signoff-plain-10, out folder
+``build/signoff/full``, kept as ``signoff_plain10`` in the build) failed
+one item::
+
+    FAIL  rebuilt      1 of 8 items passed, 1 s
+            fail handoff/seymouria_dpd_ss.lib: 1 entries differ from build/views/seymouria_dpd_ss.lib: (its groups)
+            ...
+            fail handoff/capture_report.rst: differs from build/views/capture_report.rst
+
+since ``handoff/`` still held the views of release 1.0. Every other item
+passed. Its record check, read for information, failed cell area (8,476.4
+against the recorded 8,937) and excepted endpoints (540 against 880). The
+excepted endpoints are the endpoints that the crossing and reset
+exceptions of the func constraints cover (the ``covers`` lines of the
+timing audit): the crossings from cap_clk to core_clk cover 242 of them
+and those from core_clk to cap_clk 20, against 327 and 105 in 1.0. The
+difference, 85 in each direction, is the scan hops between the two trees:
+1.0's chains crossed 169 times, 1.1's once, and in the func mode each such
+hop's SI pin is a crossing endpoint.
+
+The views of route-10 were then committed (16534ea), and the same clone,
+brought to that commit, ran on the same build:
+
+- signoff-record-10: ``make signoff-run SIGNOFF_FLAGS=--record``, 25 min
+  43 s. Verdict ``SIGNOFF PASS seymouria_dpd: 29 passed; not applicable:
+  frozen, antenna, levels, faults, record``; rebuilt 8 of 8. It wrote
+  ``runs/signoff.csv`` with the figures of route-10: cell area 8,476.4
+  um2, excepted endpoints 540, hold slack 0.00587 ns, power 131.761 mW,
+  setup slack 0.021948 ns and wire length 641,961 um changed; the other
+  eight figures are as before.
