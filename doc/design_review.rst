@@ -188,7 +188,7 @@ covers it (runs/runs.rst, runs/signoff_runs.rst).
      - serious
      - Route-5 missed setup at SS by 23.6 ps from cfg_out_ready to cfg_out_valid: the shift session of the ECO, which times only the shift mode, put two RVT hold buffers on that input. The same blind spot padded the FIFO crossing of route-4 (L-9).
      - Release 1.0: the final stage swaps those two buffers and the path's input and repair buffers to SLVT (routes kept). Release 1.1 flow: see R11-3; the ECO's closing check stopped route-8's first shift session on the same path (-12.9 ps), and the guard of the ECO's shift session was raised to 110 ps.
-     - sign-off slack on route-5c: +7.3 ps at SS; route-8: +22.0 ps at SS (signoff-record-8)
+     - sign-off slack on route-5c: +7.3 ps at SS; route-8: +22.0 ps at SS (signoff-record-8); route-10: ECO check +30.2 ps at SS, sign-off +21.9 ps at SS (signoff-release-10)
    * - L-14
      - serious
      - The Liberty model of route-5c read the early clock-to-output of the drive and configuration outputs up to 161.2 ps (SS) and 102.3 ps (FF) after the flat block, which hides hold misses at the chip: write_timing_model keeps one arc an edge, the latest, and these outputs leave through a select of two registers. scan_out read up to 51.2 ps early, since the model adds the load without the wire to the pin. The check's query also missed cfg_out_data[32] rise.
@@ -198,7 +198,7 @@ covers it (runs/runs.rst, runs/signoff_runs.rst).
      - moderate
      - The scan_out pins are driven over long wires: at SS and 10 fF of load, scan_out[7] has 688 ps of slew at the pin (643 ps at FF), and 14 output transitions, all on scan_out, have more than 300 ps. The stitch stage places each chain's output buffer on its tail flop, so the buffer drives the whole wire to the pin (41.2 fF on scan_out[10]). The sign-off command judges slew at cell pins, so it passes.
      - Release 1.0: not fixed; the models carry the slews, and the integration notes give them. Release 1.1 flow: the clock tree stage drives each scan_out pin from a buffer at the pin, with BUFx4 repeaters every 70 um or less on the wire from the tail flop (26 in all), and ``make check-views`` fails when a scan_out transition at SS exceeds the worst functional output's (``scripts/port_slew.py``).
-     - model-5c flat arrivals (runs/timing_model.rst); route-8: scan_out worst 48.8 ps at SS against 184.7 ps for the worst functional output (688.3 ps in 1.0); ``tests/faults/port_slew_bad.sh``
+     - model-5c flat arrivals (runs/timing_model.rst); route-8 and route-10 (``make check-views``, release 1.1): scan_out worst 48.8 ps at SS against 184.7 ps for the worst functional output (688.3 ps in 1.0), and the models within 1.2 ps of the flat block on scan_out at 2 and 30 fF (``make model-load``); ``tests/faults/port_slew_bad.sh``. Closed in release 1.1.
    * - L-16
      - moderate
      - The clean build of 95efa6a (route-6) wrote the same Liberty arcs and values as route-5c's views, but write_timing_model put some pins' timing groups in another order (cap_rst_n's two clocks at SS, the lane pins' setup and hold groups at FF). The sign-off command's rebuilt check compares groups in order, so the committed models read as different from the built ones (12 entries at SS, 432 at FF): a run of the rebuilt check on that build (rebuilt-6) failed.
@@ -208,24 +208,24 @@ covers it (runs/runs.rst, runs/signoff_runs.rst).
      - serious
      - The final stage swapped four cells by instance name (two hold buffers of the shift ECO, an input buffer and a repair buffer). A new layout renames them, so a clean build stops at the final stage after about three hours, or swaps some other hold buffer to SLVT. The lane walk followed only BUF cells, so another hold cell ended it without a message.
      - The named swap is gone (the two-mode hold repair of R11-3 removes its cause). The lane walk (``flow/lane_walk.tcl``) passes every cell that its Liberty model marks as a buffer, the HB delay cells included, swaps each to its SLVT twin, and fails the stage on any other cell, a buffer without a twin or a path that ends elsewhere than at a capture flop.
-     - ``tests/faults/final_lanes_bad.sh`` (an inverter pair on a lane path fails the walk; a delay cell passes); capture report of the 1.1 layout
+     - ``tests/faults/final_lanes_bad.sh`` (an inverter pair on a lane path fails the walk; a delay cell passes); route-10's final stage (nothing left to swap after the ECO's walk) and its capture report (every lane passes, lanes 12.0, 6.9, 6.9 and 22.5 ps at SS)
    * - R11-2
      - serious
      - Stitching after the tree would change the tree's input, so the tree tuned on 1.0 (insertion 341.8 of 350 ps, skew 68.9 of 80 ps at SS) would act on another database, and restitching after the tree's hold repair would leave that repair's buffers on hops that no longer exist. The scan shift simulation read the stitch stage's chain file.
      - The 1.0 stitch stays the tree's input. ``flow/scan_order.tcl`` orders the chains again inside the tree stage, after the tree's own fixes and before its hold repair, by the leaf buffer of each flop, repairs the rewired nets, removes the cells left without loads and writes ``cts/scan_chains.txt``, which the scan shift simulation and its bad case read.
-     - gate-11 (runs/hold_recovery.rst): ``scripts/compare_tree.tcl`` against the 1.0 tree, 950 clock cells and 9,015 clock pins alike; scan shift simulation of the shift-hold netlist passes; ``tests/faults/compare_tree_bad.sh``
+     - gate-11 (runs/hold_recovery.rst): ``scripts/compare_tree.tcl`` against the 1.0 tree, 950 clock cells and 9,015 clock pins alike; scan shift simulation of the shift-hold netlist passes; ``tests/faults/compare_tree_bad.sh``; route-10: tree stage byte for byte gate-11's, scan shift simulation of the final netlist passes
    * - R11-3
      - serious
      - A hold buffer accepted by the shift session against func setup without its wire can lose about 27 ps once routed, and the worst func path had +7.3 ps at SS. The ECO timed only the shift mode after its shift session, so the miss showed first at sign-off, as in route-5. A merged mode would leave test_mode free and put the reset bypass on every register.
      - Separate sessions stay. The shift sessions of the shift-hold stage and of the ECO keep every net with less than 30 ps of func setup at SS, read by a func timing of the same database (``flow/func_guard.tcl``), from their repair with set_dont_touch. The ECO stage ends with a func timing of its final parasitics at SS and FF (``flow/eco_check.tcl``) and fails below +7.3 ps of setup or below zero hold.
-     - ``tests/faults/eco_check_bad.sh`` (the 1.0 final database with its worst path swapped to RVT reads -61.5 ps at SS and fails); route-8's ECO check (failed at -12.9 ps with the 30 ps guard, passed at +30.0 ps with the 110 ps guard); sign-off of route-8: func setup +22.0 ps at SS (cfg_in_valid to cfg_out_valid)
+     - ``tests/faults/eco_check_bad.sh`` (the 1.0 final database with its worst path swapped to RVT reads -61.5 ps at SS and fails); route-8's ECO check (failed at -12.9 ps with the 30 ps guard, passed at +30.0 ps with the 110 ps guard); sign-off of route-8: func setup +22.0 ps at SS (cfg_in_valid to cfg_out_valid); route-10's ECO check (+30.2 ps at SS, +206.5 at FF, hold +29.8 and +12.0 ps) and signoff-release-10 (func setup +21.9 ps at SS)
    * - R11-4
      - serious
      - One hold cell chosen by delay per area would pick the HB4xp67 (about 67 ps at SS) for every path. One such cell on a lane bit breaks the 40 ps lane spread, and on cfg_out_ready the step does not fit. The cfg_out_ready buffers of route-5 were asked for at SS, not FF.
      - The cell is chosen per class of path (``flow/hold.tcl``): HB4xp67_ASAP7_75t_R only in front of scan inputs, lifted from dont-use by its exact name for that step; BUFx2_ASAP7_75t_R for every other path; a capture lane gets hold cells only on all nine bits alike. The cause table gives the asking corner of each class (FF for 98% of 1.0's buffers), and the margins come from the correlation of runs/hold_recovery.rst.
-     - ``scripts/hold_classes.tcl`` on gate-11 and route-8 (2,401 hold cells: 99 HB4xp67 on scan branches, 3 BUFx2 there, the rest BUFx2); capture report of route-8 (lanes 13.2, 7.1, 6.3 and 16.0 ps at SS). Open: signoff-record-8 found shift hold -0.6 ps at SS on cap_lane1_valid, since the final stage's SLVT swap came after the ECO's hold repair; the ECO now swaps first (7573672), and route-9 read +13.7 ps there (slack and electrical pass)
+     - ``scripts/hold_classes.tcl`` on gate-11 and route-8 (2,401 hold cells: 99 HB4xp67 on scan branches, 3 BUFx2 there, the rest BUFx2); capture report of route-8 (lanes 13.2, 7.1, 6.3 and 16.0 ps at SS). Open: signoff-record-8 found shift hold -0.6 ps at SS on cap_lane1_valid, since the final stage's SLVT swap came after the ECO's hold repair; the ECO now swaps first (7573672), and route-9 read +13.7 ps there (slack and electrical pass). Route-10 (release 1.1): 2,437 hold cells (99 HB4xp67 and 3 BUFx2 on scan branches, 135 SLVT BUFx2 on the lanes, the rest BUFx2); shift hold +13.7 ps at SS and +5.9 ps at FF in signoff-release-10
    * - R11-5
      - serious
      - The cause table needs a 1.0 database, and a 1.0 rebuild followed by a new build does not fit a six-hour session, while only one ECO may run at a time on this machine. Four coupled changes judged only after a full routed build would leave no time for a second attempt.
      - The table is read from the cached 1.0 build. The new flow is gated at the end of the shift-hold stage, on the tree, the scan shift simulation and the class counts, before a routed build starts (``make gate REFERENCE=<1.0 build>``).
-     - gate-11, committed in runs/hold_recovery.rst before the routed build
+     - gate-11, committed in runs/hold_recovery.rst before the routed build; route-10 reproduced every stage of the routed builds from an empty ``build/``

@@ -1,13 +1,12 @@
-Release 1.1 (not yet signed off)
-================================
+Release 1.1
+===========
 
-Release 1.1 keeps the RTL, the outline, the macro placement, the placement
-of the logic, the clock tree, the clocks, the modes, the constraints and
-the port pins of release 1.0, and recovers what 1.0's hold repair spent.
-Its flow is in main. The first layout of that flow, route-8, missed two
-sign-off items. Their fixes (7573672) passed those two items on route-9,
-whose whole sign-off run has not been made (runs/hold_recovery.rst). Release 1.0 stays the
-current release, and ``handoff/`` keeps its views.
+Release 1.1 of seymouria_dpd is commit d7c7ab1, signed off by the
+release run signoff-release-10: ``SIGNOFF PASS seymouria_dpd: 30 passed; not applicable: frozen, antenna, levels, faults`` with the release bars, which
+allow no open item (runs/signoff_runs.rst). It keeps the RTL, the outline,
+the macro placement, the placement of the logic, the clock tree, the
+clocks, the modes, the constraints and the port pins of release 1.0, and
+recovers what 1.0's hold repair spent. Its layout is route-10.
 
 What changed
 ------------
@@ -17,29 +16,32 @@ What changed
   (``flow/scan_order.tcl``). The stitch stage is 1.0's, so the tree is
   built from the same database and comes out cell for cell as 1.0's. 7,256
   of the 8,027 hops share a leaf (3,483 in 1.0), and one chain crosses
-  between the trees (169 hops in 1.0).
+  between the trees (169 hops in 1.0). The 36 falling-edge flops head
+  chain 15, and no chain ends on a synchronizer's first stage.
 - Each scan_out pin is driven by a buffer at the pin, with repeaters on the
   wire from the tail flop. The worst scan_out transition at SS and 10 fF
   fell from 688.3 to 48.8 ps, under the worst functional output (184.7 ps),
-  which ``make check-views`` now checks (design review L-15 closed).
+  which ``make check-views`` checks (design review L-15 closed).
 - Hold is repaired by class of path (``flow/hold.tcl``): HB4xp67 delay
   cells only in front of scan inputs, BUFx2 elsewhere, and capture lane
-  cells only on all nine bits alike. The margins follow the correlation
-  of runs/hold_recovery.rst: 10, 5, 12 and 12 ps in the tree, shift-hold,
-  global-route and ECO stages, where 1.0 had 10, 5, 20 and 12 ps.
-- The shift sessions keep the nets with little func setup from their
-  repair: under 30 ps at SS in the shift-hold stage, under 110 ps in the
-  ECO (design review L-13 and R11-3). The ECO stage ends with a func timing
-  of its final parasitics at SS and FF and fails below +7.3 ps of setup or
-  below zero hold. On route-8 this check stopped the first ECO at -12.9 ps
-  (the 30 ps guard of the first try), which is how the 110 ps guard came
-  about.
+  cells only on all nine bits alike, in SLVT in the ECO. The margins follow
+  the correlation of runs/hold_recovery.rst: 10, 5, 12 and 12 ps in the
+  tree, shift-hold, global-route and ECO stages, where 1.0 had 10, 5, 20
+  and 12 ps. 2,437 hold cells, against 8,587 in 1.0.
+- The shift sessions keep the nets with little func setup out of their
+  hold repair: under 30 ps at SS in the shift-hold stage, under 110 ps in
+  the ECO (design review L-13 and R11-3). The ECO stage ends with a func
+  timing of its final parasitics at SS and FF and fails below +7.3 ps of
+  setup or below zero hold. Both ECO sessions swap the lane paths to SLVT
+  before their hold repair, so that they time the lanes as signed off.
 - The final stage swaps no cell by name. Its lane walk passes every
   non-inverting single-input cell and fails on any other cell on a lane
   path.
 - The clock report takes its lane figures from the capture report's
   computation (``scripts/lane_spread.tcl``), rounded once to 0.01 ps, so
   both give the same figure (lane 3 of route-6 reads 21.9 ps in both).
+- ``make model-load`` times the Liberty models against the flat block at 2
+  and 30 fF on every output, as a scripted study.
 
 What was run
 ------------
@@ -49,25 +51,114 @@ What was run
 - The gate gate-11 at the end of the shift-hold stage: tree equal to 1.0's
   cell for cell, scan shift simulation of the new chains, hold cells by
   class (1,612 against 3,342 in 1.0 at that point).
-- Route-8: ``make signoff`` in a fresh clone with an empty ``build/`` to the
-  global-route stage, stopped there for the margin fix, continued in the
-  same clone and build; its ECO check failed once (func setup -12.9 ps at
-  SS, the 30 ps guard), and the ECO's shift session was run again by hand
-  with the 110 ps guard. Every project step that ran passed, and the sign-off
-  run signoff-record-8 failed slew on one net and shift hold by 0.6 ps on
-  one lane bit at SS.
-- Route-9: the ECO of 7573672 on route-8's stages up to the detailed
-  route. Its ECO check passed (func setup +30.2 ps at SS), and a sign-off
-  run of slack and electrical only passed both (shift hold +13.7 ps at SS,
-  no pin over its slew limit). 2,437 hold cells.
+- Route-8 and route-9, the routed builds that found the last two fixes
+  (the guard's scope and the lane swap before the ECO's hold repair;
+  runs/hold_recovery.rst).
+- Route-10: ``make signoff`` as one command in a fresh clone of 82e2fdc
+  with an empty ``build/`` (8 threads on cores 0 to 7; 2 h 59 min 48 s,
+  largest process 16.0 GB). Every stage from the clock tree to the ECO
+  came out byte for byte as route-8's and route-9's. Seven of its eight
+  steps passed; the sign-off run failed only rebuilt, against the 1.0 views
+  then in ``handoff/``.
+- The views of route-10 were committed (16534ea). On the same build,
+  signoff-record-10 (``make signoff-run SIGNOFF_FLAGS=--record``) renewed
+  ``runs/signoff.csv``, and signoff-release-10 (``make signoff-run
+  SIGNOFF_FLAGS=--release``) compared its figures with it and ended
+  ``SIGNOFF PASS seymouria_dpd: 30 passed; not applicable: frozen, antenna, levels, faults``.
+- ``make model-load`` on route-10: clock-to-output within 7.0 ps (SS) and
+  9.1 ps (FF) of the flat block at 2 fF and within 15.1 and 22.2 ps at 30
+  fF on the functional outputs; within 1.2 ps on scan_out at both loads.
+- ``make shift-power`` on route-10: 19.0 mW (estimate).
+- CI: a dry run of 0154bb9 in a fresh clone with an empty HOME ended ``8
+  passed, 0 failed`` in 31 min 36 s.
 
-- CI: a dry run of 14c1834 in a fresh clone with an empty HOME ended ``8
-  passed, 0 failed`` in 37 min 53 s.
+Targets
+-------
 
-Not done for 1.1: a single ``make signoff`` from an empty ``build/`` of the
-release commit, the whole sign-off run, the record and the release run on
-a passing layout, the hand-off views and the integration notes of the 1.1
-layout, and the layout picture.
+The README's table of targets and results gives every figure of route-10
+with its run and commit. Against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (route-6)
+     - 1.1 (route-10)
+   * - hold cells
+     - 8,587
+     - 2,437
+   * - scan_out transition at the pin, SS, 10 fF
+     - 688.3 ps
+     - 48.8 ps (worst functional output 184.7 ps)
+   * - func setup slack SS / TT / FF
+     - +7.3 / +136.9 / +207.2 ps
+     - +21.9 / +149.0 / +214.9 ps
+   * - func hold slack SS / TT / FF
+     - +34.0 / +18.1 / +5.2 ps
+     - +29.8 / +18.3 / +12.0 ps
+   * - shift hold slack SS / TT / FF
+     - +21.9 / +18.1 / +5.2 ps
+     - +13.7 / +16.2 / +5.9 ps
+   * - cells without fill, cell area
+     - 67,190, 8,937.0 um2
+     - 60,955, 8,476.4 um2
+   * - power (bench workload, TT)
+     - 131.9 mW
+     - 131.8 mW
+   * - core_clk insertion SS / FF
+     - 341.8 / 233.8 ps
+     - 334.8 / 232.9 ps
+   * - core_clk skew over registers and macros SS / FF
+     - 68.9 / 57.9 ps
+     - 72.0 / 58.9 ps
+   * - lane spreads at SS
+     - 28.1, 15.4, 8.2, 21.9 ps
+     - 12.0, 6.9, 6.9, 22.5 ps
+   * - port register skew, core_clk, SS
+     - 14.2 ps
+     - 13.6 ps
+   * - wall time of ``make signoff``
+     - 3 h 38 min 51 s
+     - 2 h 59 min 48 s
+
+The README explains each figure that got worse: the skew over registers
+and macros (the earliest macro clock comes earlier with the new routing),
+lane 3 (its valid bit's input buffer now drives the whole valid net), the
+clock pin slew (35.6 against 33.9 ps at TT, on the same leaf net), and the
+hold slack at SS.
+
+What was not run
+----------------
+
+- No ATPG: the scan chains are shifted in simulation, but no test pattern
+  set or fault coverage exists.
+- Antenna rules: the kit has none, so antennas were not checked.
+- The flow's own ``make lvs`` fails as installed; LVS is the sign-off
+  command's.
+- scan_clk insertion in the project's clock report and leakage at SS.
+- Power in the shift mode is an estimate on assumed activity; no bench runs
+  that mode.
+- The shift-hold stage's wall time was not recorded by route-10.
+- No silicon exists.
+
+Known limits
+------------
+
+- The fakeram models are typical only: the macros carry a 10% timing
+  derate each way, and their power (113.3 mW of 131.8 mW) is an estimate.
+- The ECO's retry after DRT-1231 holds two copies of the routed database,
+  so one build at a time may run its ECO on a 47 GB machine (L-12).
+- The ECO's shift session guards every net with less than 110 ps of func
+  setup at SS (13,759 nets on route-8). That guard was set from one miss
+  (cfg_out_ready, route-8); it keeps hold buffers off those nets in the
+  shift mode, so a shift hold miss on a guarded net would stay unrepaired
+  until sign-off; route-10 has none (shift hold +5.9 ps at FF).
+- The DRC deck reports 63,202 markers in rules that stock blocks break too;
+  the sign-off command does not judge them.
+- The IR drop was analysed with the block fed at every M9 pin; the chip's
+  bump pattern is not known here.
+- The Liberty models match the flat block at the 10 fF output load only
+  (see the integration notes for 2 and 30 fF).
 
 
 Release 1.0

@@ -341,7 +341,7 @@ on every bit in the shift mode.
 Routed build route-8
 --------------------
 
-Route-8 is the layout of release 1.1. ``make signoff`` ran in a fresh
+Route-8 was the first routed layout of the 1.1 flow. ``make signoff`` ran in a fresh
 clone of a4cca5e with an empty ``build/`` (8 threads on cores 8 to 14)
 through the shift-hold stage, whose databases are those of gate-11. In the
 global-route stage's hold repair it was stopped (the 18 ps margin, above),
@@ -361,9 +361,8 @@ of the ECO's shift session is now 110 ps (13,759 nets), and the shift
 session was run again by hand at 138d90f on the same func-session
 database, whose code path the change does not touch. Its check passed
 (``ECO CHECK ss func setup 30.0 ps hold 29.8 ps``, FF setup 206.7 ps and
-hold 12.0 ps), and ``make signoff`` went on from the final stage. A single
-``make signoff`` of the release commit from an empty ``build/`` has not
-been run.
+hold 12.0 ps), and ``make signoff`` went on from the final stage. The single
+``make signoff`` from an empty ``build/`` is route-10, below.
 
 Stage by stage (hold cells added, from the stage logs; timing in ps with
 the stage's own parasitics):
@@ -491,7 +490,130 @@ are route-8's copies, stamped by hand for the new input hashes.
   +214.9 ps and hold +29.8, +18.3 and +12.0 ps at SS, TT and FF; shift
   hold +13.7, +16.2 and +5.9 ps.
 - The views stage, the project checks and the whole sign-off run of
-  route-9 had not ended when this record was written.
+  route-9 were not run to their end; route-10, below, rebuilt the same ECO
+  database from an empty ``build/`` and ran them all.
+
+Release build route-10
+----------------------
+
+Route-10 is the layout of release 1.1. ``make signoff`` ran as one command
+in a fresh clone of 82e2fdc with an empty ``build/`` (8 threads on cores 0
+to 7) and took 2 h 59 min 48 s, with 16.0 GB in its largest process (the
+ECO's shift session). Every stage from the clock tree to the ECO came out
+byte for byte as the database of route-8 (tree, shift-hold, global and
+detailed route) and of route-9 (ECO), compared with ``cmp``. The ECO check
+read ``ECO CHECK ss func setup 30.2 ps hold 29.8 ps`` and ``ff func setup
+206.5 ps hold 12.0 ps``, and the final stage's lane walk found nothing left
+to swap.
+
+Seven of the eight steps of ``make signoff`` passed: the clock report, the
+capture report, the view checks (LEF, timing model within 0.00 ps at SS
+and FF, port slew: ``PORT SLEW scan_out worst 48.8 ps at scan_out[6]
+rise``, ``functional worst 184.7 ps at cfg_out_valid rise``), the
+placement targets, the scan shift simulation of the final netlist with the
+chain file of the tree stage (``SCAN SHIFT PASS 16 chains, 8043 flops``),
+the four-state reset check and every bad case. Its sign-off run failed one
+item, rebuilt, since ``handoff/`` still held the views of 1.0; every other
+item passed. The views of route-10 were then committed to ``handoff/``
+(16534ea), and the sign-off runs of the next section were made from the
+same build.
+
+Stage by stage (hold cells from ``make hold-classes``; wall time from the
+stage's ``time.txt``):
+
+===============  ============  ==========  ===========
+Stage            Wall time     Hold cells  Peak memory
+===============  ============  ==========  ===========
+place            18 min 53 s               1.8 GB
+cts              5 min 27 s    1,211       1.8 GB
+shift_hold       (not timed)   401
+groute           20 min 30 s   347         2.3 GB
+droute           27 min 13 s   0           13.7 GB
+ECO func         24 min 21 s   216         15.6 GB
+ECO shift        21 min 31 s   262         16.0 GB
+===============  ============  ==========  ===========
+
+Hold cells of route-10 by class and cell (``make hold-classes``, counted as
+for route-8 above):
+
+=========================  ======  ========  ===================================
+Class                      1.0     route-10  route-10 cells
+=========================  ======  ========  ===================================
+scan hop under one leaf    1,586   32        32 HB4xp67
+scan hop between leaves    4,233   62        59 HB4xp67, 3 BUFx2
+scan hop between trees     484     2         2 HB4xp67
+scan input from port       27      6         6 HB4xp67
+macro input                1,217   1,465     BUFx2
+port input                 136     144       BUFx2
+capture lane               94      135       BUFx2 SLVT, 4 a bit (3 on lane 3)
+functional                 810     591       BUFx2
+Total                      8,587   2,437
+=========================  ======  ========  ===================================
+
+The capture lanes have 36 cells more than in route-8: the ECO's shift
+session times the lanes with the SLVT cells of the final stage and adds one
+SLVT BUFx2 on each of the 36 bits, the same on every bit of a lane.
+
+Release 1.1 against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of the release run signoff-release-10 on route-10 and of the
+project's reports of route-10, against release 1.0 (signoff-release and
+the reports of route-6); ps unless stated:
+
+=====================================  ======================  ======================
+Figure                                 1.0 (route-6)           1.1 (route-10)
+=====================================  ======================  ======================
+hold cells                             8,587                   2,437
+scan_out transition at the pin, SS     688.3                   48.8
+worst functional output, same          (not judged)            184.7
+func setup SS / TT / FF                +7.3 / +136.9 / +207.2  +21.9 / +149.0 / +214.9
+func hold SS / TT / FF                 +34.0 / +18.1 / +5.2    +29.8 / +18.3 / +12.0
+shift setup SS                         +1,389.1                +1,377.7
+shift hold SS / TT / FF                +21.9 / +18.1 / +5.2    +13.7 / +16.2 / +5.9
+cells without fill                     67,190                  60,955
+cell area (um2)                        8,937.0                 8,476.4
+utilization over the L, final          56.3%                   55.2%
+SLVT cells                             2,909 (4.3%)            2,918 (4.8%)
+core_clk insertion SS / FF             341.8 / 233.8           334.8 / 232.9
+core_clk register skew SS / FF         45.0 / 39.7             43.2 / 42.0
+skew over registers and macros SS/FF   68.9 / 57.9             72.0 / 58.9
+cap_clk insertion SS                   140.0                   137.8
+lane spread at SS, lanes 0 to 3        28.1, 15.4, 8.2, 21.9   12.0, 6.9, 6.9, 22.5
+lane spread at FF, lanes 0 to 3        14.0, 8.8, 5.5, 10.0    6.9, 5.2, 4.7, 20.2
+port register skew, core_clk, SS       14.2                    13.6
+clock pin slew, TT                     33.9                    35.6
+power (bench workload, TT)             131.9 mW                131.8 mW
+IR drop, worst rail                    1.65%                   1.64% (VSS)
+wire length (sign-off)                 649,867 um              641,961 um
+excepted endpoints (sign-off)          880                     540
+make signoff wall time                 3 h 38 min 51 s         2 h 59 min 48 s
+global route / ECO wall time           65 min / 64 min         21 min / 46 min
+=====================================  ======================  ======================
+
+What got worse, and why:
+
+- Skew over registers and macros (+3.1 ps at SS, +1.0 at FF) and the
+  register skew at FF (+2.3 ps): the tree is 1.0's cell for cell; with the
+  new routing the earliest macro clock (u_drive_ram3) comes 10.1 ps
+  earlier at SS and the latest register 7.0 ps earlier.
+- Lane 3 (+0.6 ps at SS, +10.2 ps at FF): the valid bit sets the spread in
+  both releases. The lane cells of 1.1 sit between the capture gates and
+  the flops, so the input buffer of cap_lane3_valid drives the valid's
+  whole net, 11.6 fF at FF against 5.2 fF in 1.0, where a hold buffer
+  split it after the input buffer. At FF the falling-edge flop sees the
+  valid 20.2 ps after the earliest data bit (8.7 ps in 1.0). Read from a
+  report_checks of the two paths in each final database with its SPEF.
+- Clock pin slew at TT (+1.7 ps): the worst pin is the same flop
+  (u_drive.entry_data[1][53]) on the same leaf net of 15 sinks, whose
+  routed wire is 37.8 um against 37.1 um; the nets above it were not
+  compared.
+- Hold slack at SS (func -4.2 ps, shift -8.2 ps) and shift setup at SS
+  (-11.4 ps): the repairs ask for their margins at FF, where hold binds,
+  and 1.0's 6,150 more hold cells gave SS hold slack that no limit asked
+  for. The shift setup path (core_rst_n to a falling-edge capture flop)
+  keeps more than 1.3 ns.
+- SLVT share (+0.5 points): 9 more SLVT cells among 6,235 fewer cells.
 
 Margin correlation
 ------------------

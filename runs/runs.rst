@@ -195,6 +195,15 @@ tree, failed), ``clock_tree.rst`` (tree trials and the final tree),
      - 0 router markers
      - 2,437 hold cells
      -
+   * - route-10
+     - 82e2fdc, ``make signoff`` in a fresh clone with an empty ``build/`` (2 h 59 min 48 s); sign-off runs at 16534ea and d7c7ab1 on the same build
+     - release 1.1: stages equal to route-8's and route-9's; signoff-record-10 and signoff-release-10 (runs/signoff_runs.rst)
+     - +21.9 / 0
+     - +12.0 (func), +5.9 (shift)
+     - 0
+     - 0 router markers
+     - 60,955
+     - 8,476
 
 The CI run of d33d62a in a fresh clone (``bash .ci/run`` with an empty
 HOME) took 28 min 38 s and ended ``7 passed, 0 failed``. Its placed

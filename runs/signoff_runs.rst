@@ -313,3 +313,18 @@ brought to that commit, ran on the same build:
   um2, excepted endpoints 540, hold slack 0.00587 ns, power 131.761 mW,
   setup slack 0.021948 ns and wire length 641,961 um changed; the other
   eight figures are as before.
+- signoff-release-10: the same clone brought to d7c7ab1 (the record
+  committed), ``make signoff-run SIGNOFF_FLAGS=--release``, 24 min 20 s.
+  Verdict ``SIGNOFF PASS seymouria_dpd: 30 passed; not applicable: frozen,
+  antenna, levels, faults``; rebuilt 8 of 8 and record 16 of 16 among
+  them. Release 1.1 is d7c7ab1.
+
+Figures of signoff-release-10, equal to those of signoff-plain-10 and
+signoff-record-10 except the simulation time: setup +21.9 ps at SS (func,
+cfg_in_valid to cfg_out_valid), +149.0 at TT and +214.9 at FF; output
+setup +41.8 ps at SS; hold +29.8, +18.3 and +12.0 ps at SS, TT and FF in
+func and +13.7, +16.2 and +5.9 ps in shift; shift setup +1,377.7 ps at SS;
+clock pin slew 35.6 ps at TT; port register skew 13.6 ps at SS (core_clk);
+worst slew 244.8 ps at SS (limit 320); power 131.8 mW; IR drop 1.64% (11.5
+mV, VSS); DRC 0 violations (63,202 stock markers); wire length 641,961 um;
+die area 61,222 um2.

@@ -169,3 +169,34 @@ Limits
 - A tool that reads only the late library takes the late clock-to-output
   for hold too, which is the fault that this fix removes. The integration
   notes say how to read the pair.
+
+Route-10 (release 1.1)
+----------------------
+
+``make check-views`` on route-10 (the views stage of ``make signoff`` at
+82e2fdc) passed every item within 0.00 ps at SS and FF, and its port slew
+check read scan_out at 48.8 ps at most (scan_out[6] rise) against 184.7 ps
+for the worst functional output (cfg_out_valid rise), both at SS and 10
+fF. The load study of run model-5c-load is now scripted as ``make
+model-load`` (``LOAD`` in ``scripts/check_timing_model.tcl``, which sets
+that load on every output on both sides and prints the differences as
+NOTE lines). On route-10, worst clock-to-output difference, model less
+flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output load
+     - outputs other than scan_out (SS / FF)
+     - scan_out (SS / FF)
+   * - 2 fF
+     - 7.01 / 9.13 ps
+     - -0.48 / -0.49 ps
+   * - 30 fF
+     - 15.10 / -22.20 ps
+     - -1.10 / 1.17 ps
+
+Setup, hold and insertion agree within 0.00 ps at both loads. The scan_out
+figures fell from 40.9 and 101.6 ps (model-5c-load) since each scan_out is
+now driven by a buffer at its pin. With an empty views folder the study
+fails on its first missing input (``FAIL input: ... does not exist``).
