@@ -387,3 +387,35 @@ Insertion and skew meet the limits of 350 and 80 ps at both corners. The
 latest register at SS is now packet_capm_wdata[63] on the ungated tree,
 the earliest coefm_rdata[233]. Route-5b and route-5c change no clock net,
 and their clock reports read the same figures.
+
+Route-10 (release 1.1)
+----------------------
+
+The tree of route-10 is 1.0's cell for cell (gate-11 and the byte-identical
+tree stage of route-10). The clock report of route-10 (``make
+signoff-clocks`` inside ``make signoff`` of 82e2fdc, extracted SPEF of the
+views stage, one corner a session), its CLOCK and LANE lines as printed::
+
+    CLOCK ss core_clk registers 7287 insertion 334.8 skew 43.2 mean 311.6 (earliest coefm_rdata[233]$_DFFE_PP_/CLK, latest packet_coefm_wdata[106]$_SDFF_PP0_/CLK)
+    CLOCK ss core_clk macros 20 insertion 305.0 skew 42.3 mean 282.2 lead 29.4 (earliest u_drive_ram3.macro/clk, latest u_capture_ram3.macro/clk)
+    CLOCK ss core_clk overall skew 72.0
+    CLOCK ss cap_clk registers 756 insertion 137.8 skew 18.6 mean 123.3
+    LANE ss 0 spread 12.0 (late 12.0, early 10.9) setup_slack 195.4 hold_slack 244.4
+    LANE ss 1 spread 6.9 (late 6.9, early 6.7) setup_slack 209.7 hold_slack 238.5
+    LANE ss 2 spread 6.9 (late 6.9, early 5.8) setup_slack 208.0 hold_slack 241.3
+    LANE ss 3 spread 22.5 (late 22.5, early 20.8) setup_slack 190.1 hold_slack 244.5
+    CLOCK ff core_clk registers 7287 insertion 232.9 skew 42.0 mean 205.8 (earliest u_correlator.product[0][27]$_DFF_P_/CLK, latest packet_coefm_wdata[106]$_SDFF_PP0_/CLK)
+    CLOCK ff core_clk macros 20 insertion 206.2 skew 32.2 mean 186.9 lead 18.9 (earliest u_drive_ram3.macro/clk, latest u_capture_ram3.macro/clk)
+    CLOCK ff core_clk overall skew 58.9
+    CLOCK ff cap_clk registers 756 insertion 83.8 skew 10.3 mean 76.9
+    LANE ff 0 spread 6.9 (late 6.9, early 5.6) setup_slack 226.6 hold_slack 263.4
+    LANE ff 1 spread 5.2 (late 5.2, early 4.6) setup_slack 232.7 hold_slack 261.1
+    LANE ff 2 spread 4.7 (late 4.7, early 4.1) setup_slack 231.0 hold_slack 261.8
+    LANE ff 3 spread 20.2 (late 20.2, early 13.0) setup_slack 220.0 hold_slack 263.1
+    CLOCK REPORT PASS
+
+Against route-5 at SS: the latest register is 7.0 ps earlier (334.8 ps),
+the earliest macro (u_drive_ram3) 10.1 ps earlier, so the skew over
+registers and macros reads 72.0 ps against 68.9 (limit 80). The LANE
+lines come from the capture report's computation and equal the capture
+report of the same layout (``handoff/capture_report.rst``).

@@ -91,7 +91,7 @@ The design is flat, so the sign-off command's timing is the flat timing.
 
 ## Targets and results (release 1.1)
 
-Each figure names its run (runs/runs.rst, runs/signoff_runs.rst,
+Each figure names its run (runs/runs.rst, runs/signoff_runs.rst, runs/clock_tree.rst,
 runs/hold_recovery.rst) and the commit whose flow or whose checkout made
 it. Route-10 was built at 82e2fdc; the sign-off runs read its build from
 later commits that change no stage input. SS is the slow corner (0.63 V,
