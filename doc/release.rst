@@ -69,8 +69,9 @@ What was run
   9.1 ps (FF) of the flat block at 2 fF and within 15.1 and 22.2 ps at 30
   fF on the functional outputs; within 1.2 ps on scan_out at both loads.
 - ``make shift-power`` on route-10: 19.0 mW (estimate).
-- CI: a dry run of 0154bb9 in a fresh clone with an empty HOME ended ``8
-  passed, 0 failed`` in 31 min 36 s.
+- CI: dry runs in fresh clones with an empty HOME ended ``8 passed, 0
+  failed``: 0154bb9 in 31 min 36 s, and ee2cd11 (the release records) in
+  32 min 17 s.
 
 Targets
 -------
