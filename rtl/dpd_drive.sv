@@ -139,7 +139,7 @@ module dpd_drive (
     end
   end
 
-  assign drv_valid = entry_valid[read_pointer];
+  assign drv_valid = entry_valid[read_pointer] && !rst;
   assign drv_first = entry_first[read_pointer];
   assign drv_last  = entry_last[read_pointer];
   assign drv_data  = entry_data[read_pointer];

@@ -194,16 +194,23 @@ module dpd_packet #(
     endcase
   end
 
-  // Ready is held low through reset and the cycle after it, so no beat is taken by a decoder under reset.
+  // The port handshakes are masked with the reset itself, because their
+  // registers clear only at the first edge that the reset is high.
+  logic ready_register;
+  logic out_valid_register;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= WAIT_HEADER;
-      cfg_in_ready <= 1'b0;
+      ready_register <= 1'b0;
     end else begin
       state <= state_next;
-      cfg_in_ready <= (state_next == WAIT_HEADER) || (state_next == WAIT_PAYLOAD);
+      ready_register <= (state_next == WAIT_HEADER) || (state_next == WAIT_PAYLOAD);
     end
   end
+
+  assign cfg_in_ready = ready_register && !rst;
+  assign cfg_out_valid = out_valid_register && !rst;
 
   // INPUT BEATS
   // The beat registers load whenever ready is high, valid or not, because
@@ -671,18 +678,18 @@ module dpd_packet #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg_out_valid <= 1'b0;
+      out_valid_register <= 1'b0;
       send_beat <= 1'b0;
     end else begin
       case (state)
         EXECUTE: begin
           if (!memory_read_needed) begin
-            cfg_out_valid <= 1'b1;
+            out_valid_register <= 1'b1;
             send_beat <= 1'b0;
           end
         end
         FINISH: begin
-          cfg_out_valid <= 1'b1;
+          out_valid_register <= 1'b1;
           send_beat <= 1'b0;
         end
         SEND_HEADER: begin
@@ -690,13 +697,13 @@ module dpd_packet #(
             if (state_next == SEND_DATA) begin
               send_beat <= 1'b1;
             end else begin
-              cfg_out_valid <= 1'b0;
+              out_valid_register <= 1'b0;
             end
           end
         end
         SEND_DATA: begin
           if (cfg_out_ready) begin
-            cfg_out_valid <= 1'b0;
+            out_valid_register <= 1'b0;
             send_beat <= 1'b0;
           end
         end
