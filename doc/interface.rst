@@ -217,15 +217,21 @@ is a fault:
 An aborted capture is repeated after a new drive pass and settle count, so
 samples of different frame positions are never averaged together. A capture
 starts at the first sample pair after the start reaches cap_clk in which all
-eight valids (four lanes, two edges) are high. A capture that has not ended
-within ``TIMEOUT`` core cycles of its request stops the run, with a status
-bit per lane whose valid was low on the last edge seen.
+eight valids (four lanes, two edges) are high. The first pair that can be
+taken is the one whose rising edge is the first cap_clk rising edge more than
+four core cycles after the capture start begins, so 3.76 to 5.76 ns after it
+at the nominal clocks. A capture that has not ended within ``TIMEOUT`` core
+cycles of its request stops the run, with a status bit per lane whose valid
+was low on the last edge seen.
 
 The core side drains a lane FIFO at up to one pair every two core cycles,
-faster than the nominal 500 M pairs/s. A short burst of a faster cap_clk
-is absorbed by the eight entries. If a FIFO is full when a pair arrives,
-the lanes stop pushing and the capture cannot complete, so the run ends by
-the timeout, with SHORT_LANES 0 and no abort counted. Words of the capture
+faster than the nominal 500 M pairs/s. A burst of a faster cap_clk is
+absorbed if it brings at most 5 pairs more than the core side drains in the
+same time (one pair every two core cycles). The other three of the eight
+entries cover the pairs that each side sees late through the two-stage
+pointer synchronizers. If a FIFO is full when a pair arrives, the lanes
+stop pushing and the capture cannot complete, so the run ends by the
+timeout, with SHORT_LANES 0 and no abort counted. Words of the capture
 accumulator beyond the last sample taken keep their earlier contents.
 
 Packets
@@ -327,13 +333,14 @@ Response header:
 A refused memory write still consumes its data beat. Only an OK memory read
 is followed by a data beat. When several statuses apply, the first of this
 order is returned: BAD_OPCODE, MALFORMED for a header field, BAD_ADDRESS,
-MALFORMED for unused data bits or a bad command, BUSY. A write to a
-read-only register therefore gets BAD_ADDRESS whether the engine runs or
-not.
+MALFORMED for unused data bits or a bad command, BUSY. Bits 31:0 of a
+register read and bits 31:16 of a memory request count as header fields. A
+write to a read-only register therefore gets BAD_ADDRESS whether the engine
+runs or not.
 
 Requests are taken one at a time. A request needs at least 5 core cycles
-from its header beat to its response, a memory read 4 more and a target or
-coefficient write 5 more. While a response waits on ``cfg_out_ready``, no
+from its header beat to its response, counting the cycles of both beats, a
+memory read 4 more and a target or coefficient write 5 more. While a response waits on ``cfg_out_ready``, no
 further request is taken.
 
 Commands (COMMAND, bits 2:0 of the data field):
@@ -354,8 +361,8 @@ Commands (COMMAND, bits 2:0 of the data field):
 
 START while running gets BUSY. STOP is accepted at any time. A running
 engine finishes a drive or update pass in progress, so the drive frame and
-the drive stream stay whole, and leaves any other phase at once. STOP while
-idle does nothing.
+the drive stream stay whole, and leaves any other phase at once. Until that
+pass ends, STATUS shows RUNNING and its phase. STOP while idle does nothing.
 
 Memory spaces
 ~~~~~~~~~~~~~
@@ -470,7 +477,7 @@ Parameters can be written only while the engine is idle.
      - RETRY_LIMIT
      - RW [7:0]
      - 16
-     - failed captures in a row before the run stops
+     - failed captures and rejected peaks in a row at which the run stops (0 acts as 1)
    * - 0x10
      - STATUS
      - RO
@@ -534,7 +541,7 @@ STATUS bits:
      - the last run ended by a capture timeout
    * - 7:4
      - SHORT_LANES
-     - lanes whose valid was low when the timeout struck
+     - lanes whose valid was low when the timeout struck, undefined when TIMEOUT is below 2
    * - 8
      - LANE_MISMATCH
      - a capture was aborted for disagreeing valids
@@ -567,13 +574,19 @@ Where requests meet
   tracking. A write of WINDOW_BASE during a run is refused, so it never
   meets a tracking update.
 - A register read returns the value at the cycle the request is decoded. A
-  counter that changes in that same cycle is read before the change.
+  counter that changes in that same cycle is read before the change. A
+  request is decoded two core cycles after its header beat moves, and a
+  memory write one cycle after its data beat. A STOP takes effect one cycle
+  after it is decoded, and "STOP in the cycle of" below means that cycle.
 - STOP and the end of a pass in the same cycle: the pass's result is kept
   (an update in progress always completes), and the engine then goes idle.
   An update that completes after STOP still counts in ITER_DONE. STOP during
   the final drive pass ends the run with STOPPED, not DONE. STOP in the cycle
   of a capture failure ends the run with STOPPED, and the failure is still
-  counted.
+  counted. STOP in the cycle in which a timeout would strike ends the run
+  with STOPPED, and no timeout is reported.
+- A memory access or parameter write that meets the end of a run is either
+  refused with BUSY, changing nothing, or done.
 - STOP during acquire leaves WORK_BASE as it was at START.
 - Acquire passes do not change PEAK or PEAK_VALUE. PEAK and PEAK_VALUE
   keep their values across START until the first correlation pass.
@@ -584,8 +597,11 @@ Resets
 ------
 
 Both reset pins are asynchronous and active low. Each is synchronized into
-its own domain and into the other one. ``test_mode`` bypasses the
-synchronizers.
+its own domain and into the other one. A reset reaches the logic through two
+synchronizer stages, on assertion as on release. The logic is in reset from
+the second edge of its clock that samples the pin low, and ``cfg_in_ready``,
+``cfg_out_valid`` and ``drv_valid`` are low from then on. ``test_mode``
+bypasses the synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -599,6 +615,11 @@ synchronizers.
    * - cap_rst_n
      - capture flops, the write side of the FIFOs; through its core_clk copy the read side of the FIFOs and the capture in progress, which is aborted, counted and repeated after a new drive pass
      - every other phase, which finishes its pass, the drive output and the update included; registers; memories
+
+A capture is aborted if the core_clk copy of cap_rst_n is active in any
+cycle from the first cycle after the capture start, in which the capture
+unit has left its idle state, to the capture's end. A reset that ends
+earlier has no effect on it.
 
 Minimum length: each reset pin must stay low for at least 16 core_clk
 cycles and 8 cap_clk cycles, whichever is longer (16 ns with both clocks

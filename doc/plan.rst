@@ -32,10 +32,12 @@ next start.
    sample pair in which all four lanes are valid on both edges, the capture
    takes ``AVG`` consecutive frames of 1,024 samples per lane and sums them
    into the capture accumulator. The first frame writes without adding.
-#. **Acquire** (first iteration only, when requested). The correlation pass
-   runs on the same capture with the window base stepped by ``CORR_LAGS``
-   over the whole frame. The strongest lag over all windows sets the working
-   base to that lag less ``CORR_LAGS / 2``.
+#. **Acquire** (when requested, on the first capture of the run that
+   completes, and not again in that run). The correlation pass runs on the
+   same capture with the window base stepped by ``CORR_LAGS`` over the whole
+   frame. The position with the largest ``C[k]`` over all windows, the lowest
+   position on a tie, sets the working base to that position less
+   ``CORR_LAGS / 2``.
 #. **Correlate.** One pass over the frame gives the ``CORR_LAGS``
    correlation sums of the window. The peak is qualified (below).
 #. **Error**, **forward FFT**, **weighting**, **inverse FFT**, **update**,
