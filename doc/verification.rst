@@ -81,7 +81,9 @@ design review table.
    * - ``+test=resets`` (three seeds)
      - each reset alone in mid-traffic and both together, at the minimum
        length, swept across the capture start, and a request in the first
-       cycle after each reset
+       cycle after each reset; four core reset entries with a response and
+       a drive beat held and a request presented in the cycle before the
+       third edge after the pin falls
    * - ``+test=backpressure`` (two seeds)
      - random drv_ready including at drv_last, a blocked read response
    * - ``+test=lanes`` (two seeds)
@@ -108,6 +110,12 @@ survivors were read against the RTL and are not visible at the ports:
   first cycle of the next pass, long before it is read.
 - A stale ``result_high`` in the transform's weighting pass is never
   written and is recomputed before the next forward or inverse write.
+
+The handshake ports are judged low at every edge from the third after
+core_rst_n falls until the synchronized reset ends. That check and the reset
+entry case run only with test_mode low, and only with pin changes between
+edges. The ports are sampled at the falling edge, so a change between the
+falling and the rising edge would not be seen.
 
 The four-state reset check (``scripts/reset_xcheck.py``) does not catch a
 missing reset of the sequencer's state register, because Icarus takes the

@@ -102,25 +102,35 @@ module seymouria_dpd_tb;
 
   // CORE CYCLES AND RESET WINDOWS
   longint core_cycle = 0;
-  int core_reset_cycles = 0;
+  logic [1:0] core_reset_stages = 2'b00;   // copy of u_core_reset_sync, 1 in reset
+  int core_reset_edges = 0;                // rising edges taken with the pin low
 
   always @(posedge core_clk)
     core_cycle <= core_cycle + 1;
 
-  // The pin is synchronized in two stages before it clears the port
-  // registers, so ports are judged from the fourth cycle of a core reset.
-  always @(negedge core_clk) begin
+  always @(posedge core_clk) begin
+    core_reset_stages <= {core_reset_stages[0], !core_rst_n};
+    core_reset_edges <= core_rst_n ? 0 : core_reset_edges + 1;
+  end
+
+  // A core reset reaches the logic after the second rising edge that finds
+  // the pin low (E2) and leaves it after the second that finds it high. The
+  // ports are judged at every falling edge in between, so the rising edges
+  // from E3 on must see them low.
+  function automatic string core_reset_edge();
     if (!core_rst_n)
-      core_reset_cycles = core_reset_cycles + 1;
-    else
-      core_reset_cycles = 0;
-    if (core_reset_cycles >= 4) begin
+      return $sformatf("E%0d of a core reset", core_reset_edges + 1);
+    return "the synchronizer tail of a core reset";
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (core_reset_stages[1]) begin
       if (cfg_in_ready === 1'b1)
-        fail("cfg_in_ready high during core reset");
+        fail($sformatf("cfg_in_ready high at %s", core_reset_edge()));
       if (cfg_out_valid === 1'b1)
-        fail("cfg_out_valid high during core reset");
+        fail($sformatf("cfg_out_valid high at %s", core_reset_edge()));
       if (drv_valid === 1'b1)
-        fail("drv_valid high during core reset");
+        fail($sformatf("drv_valid high at %s", core_reset_edge()));
     end
   end
 
@@ -346,6 +356,8 @@ module seymouria_dpd_tb;
   bit cfg_out_prev_pending = 1'b0;
   logic [63:0] cfg_out_prev_data = 64'h0;
   int cfg_in_blocked_cycles = 0;
+  bit reset_beat_due = 1'b0;         // put reset_beat on the port at the next falling edge in reset
+  logic [63:0] reset_beat = 64'h0;
 
   function automatic void reset_shadow();
     for (int address = 0; address < 256; address++)
@@ -365,6 +377,11 @@ module seymouria_dpd_tb;
       cfg_in_valid = 1'b0;
       tx_queue.delete();
       tx_moved = 1'b0;
+      if (reset_beat_due) begin
+        cfg_in_data = reset_beat;
+        cfg_in_valid = 1'b1;
+        reset_beat_due = 1'b0;
+      end
     end else begin
       if (tx_moved) begin
         cfg_in_valid = 1'b0;
@@ -1713,6 +1730,109 @@ module seymouria_dpd_tb;
 
   localparam int CAP_SWEEP = 16;   // cap resets, 1.1 ns apart across the capture start
   localparam int CORE_SWEEP = 6;   // core resets, 1.3 ns apart
+  localparam int ENTRY_TRIALS = 4; // core reset entries, two per clock phase
+
+  // A core reset entered with a response and a drive beat held by their
+  // readies. In odd trials the readies rise before E2, so both beats move at
+  // E2 and the decoder is free again. In even trials they rise in the cycle
+  // before E3. A REG_READ is presented in the cycle before E3 in both.
+  task automatic reset_entry(input int trial, input int base);
+    string what;
+    bit early;
+    real phase;
+    int stalls;
+    int waited;
+    int edge_index;
+
+    what = $sformatf("reset entry %0d", trial);
+    early = trial % 2;
+    phase = (trial < ENTRY_TRIALS / 2) ? 0.15 + 0.05 * ($urandom % 5) : 0.6 + 0.05 * ($urandom % 5);
+
+    // drive beat and response held
+    write_case_registers();
+    reg_write(REG_ITERATIONS, 1);
+    reg_write(REG_WINDOW_BASE, base);
+    stalls = drv_beat_stalls;
+    drv_beat_stall_at = 100 + $urandom % 800;
+    drv_beat_stall_cycles = 4000;
+    start_run(CMD_START);
+    while (drv_beat_stalls == stalls)
+      @(negedge core_clk);
+    cfg_out_hold = 1'b1;
+    void'(post(reg_header(OP_REG_READ, REG_STATUS, 32'h0), 1'b0, 64'h0, ST_OK, 1'b0, 64'h0));
+    waited = 0;
+    while (cfg_out_valid !== 1'b1 && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    core_cycles(1 + $urandom % 4);
+    #(phase * core_period);
+    if (drv_valid !== 1'b1 || drv_ready !== 1'b0)
+      fail({what, ": no drive beat held before the reset"});
+    if (cfg_out_valid !== 1'b1 || cfg_out_ready !== 1'b0)
+      fail({what, ": no response held before the reset"});
+    note($sformatf("%s: pin falls %0.3f ns after a falling edge, readies rise before E%0d", what,
+                   phase * core_period, early ? 2 : 3));
+
+    // pin falls between edges
+    core_rst_n = 1'b0;
+    fork
+      begin
+        #(reset_ns);
+        core_rst_n = 1'b1;
+      end
+      begin
+        @(posedge core_clk);
+        if (early) begin
+          cfg_out_hold = 1'b0;
+          @(negedge core_clk);
+          drv_ready = 1'b1;
+          #(core_low / 2.0);
+          if (cfg_out_valid !== 1'b1 || cfg_out_ready !== 1'b1 || drv_valid !== 1'b1)
+            fail({what, ": held beats not offered at E2"});
+        end
+        @(posedge core_clk);
+        cfg_out_hold = 1'b0;
+        reset_beat = {OP_REG_READ, 8'hA5, 8'h00, REG_ID, 32'h0};
+        reset_beat_due = 1'b1;
+
+        // The bench handlers leave drv_ready alone under reset, so it is
+        // raised here.
+        @(negedge core_clk);
+        drv_ready = 1'b1;
+        edge_index = 3;
+        do begin
+          #(core_low / 2.0);
+          if (cfg_in_ready !== 1'b0)
+            fail($sformatf("%s: cfg_in_ready not low at E%0d", what, edge_index));
+          if (cfg_out_valid !== 1'b0)
+            fail($sformatf("%s: cfg_out_valid not low at E%0d", what, edge_index));
+          if (drv_valid !== 1'b0)
+            fail($sformatf("%s: drv_valid not low at E%0d", what, edge_index));
+          if (cfg_in_valid && cfg_in_ready === 1'b1)
+            fail($sformatf("%s: request beat moved at E%0d", what, edge_index));
+          if (cfg_out_valid === 1'b1 && cfg_out_ready)
+            fail($sformatf("%s: response beat moved at E%0d", what, edge_index));
+          if (drv_valid === 1'b1 && drv_ready)
+            fail($sformatf("%s: drive beat moved at E%0d", what, edge_index));
+          @(negedge core_clk);
+          edge_index++;
+        end while (core_reset_stages[1]);
+      end
+    join
+
+    // nothing answers the request presented under reset
+    repeat (64) begin
+      @(negedge core_clk);
+      if (cfg_out_valid === 1'b1) begin
+        fail($sformatf("%s: response %016h after the reset, with no request", what, cfg_out_data));
+        break;
+      end
+    end
+    reg_expect(REG_STATUS, 0);
+    reg_expect(REG_ITER_DONE, 0);
+    expect_equal(drv_valid, 0, {what, ": drv_valid after the reset"});
+  endtask
 
   task automatic test_resets();
     logic [31:0] status;
@@ -1827,6 +1947,10 @@ module seymouria_dpd_tb;
       core_cycles(2000);
       expect_equal(drv_valid, 0, "drv_valid after core reset");
     end
+
+    // core reset entry with beats held, the pin falling in either clock phase
+    for (int trial = 0; trial < ENTRY_TRIALS; trial++)
+      reset_entry(trial, base);
 
     // a clean iteration after every reset
     write_case_registers();
