@@ -125,10 +125,13 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 	MODE=shift SDC=$(SHIFT_SDC) FUNC_SDC=$(FUNC_SDC) IN=$(BUILD)/eco/func.odb OUT=$(BUILD)/eco/shift.odb \
 	  $(TIMED) $(BUILD)/eco/shift_time.txt $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/shift.log 2>&1 \
 	  || (tail -20 $(BUILD)/eco/shift.log; exit 1)
-	DB=$(BUILD)/eco/shift.odb SPEF=$(BUILD)/eco/shift.spef SDC=$(FUNC_SDC) \
+	MODE=setup SDC=$(FUNC_SDC) FUNC_SDC=$(FUNC_SDC) IN=$(BUILD)/eco/shift.odb OUT=$(BUILD)/eco/setup.odb \
+	  $(TIMED) $(BUILD)/eco/setup_time.txt $(OPENROAD) flow/eco.tcl > $(BUILD)/eco/setup.log 2>&1 \
+	  || (tail -20 $(BUILD)/eco/setup.log; exit 1)
+	DB=$(BUILD)/eco/setup.odb SPEF=$(BUILD)/eco/setup.spef SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/eco_check.tcl > $(BUILD)/eco/check.log 2>&1; \
 	  status=$$?; grep -E '^(ECO CHECK|FAIL|ERROR)' $(BUILD)/eco/check.log; test $$status -eq 0
-	mv $(BUILD)/eco/shift.odb $@
+	mv $(BUILD)/eco/setup.odb $@
 
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
 	$(OPENROAD) flow/final.tcl > $(BUILD)/final/final.log 2>&1 \
@@ -234,8 +237,8 @@ gate: gate-scan-shift
 
 # Hold cells of the routed layout by class, stage and cell.
 hold-classes: $(BUILD)/final/$(TOP).odb
-	DB=$(BUILD)/final/$(TOP).odb LAST=eco_shift \
-	  STAGES="cts=$(BUILD)/cts/$(TOP).odb shift_hold=$(BUILD)/shift_hold/$(TOP).odb groute=$(BUILD)/groute/$(TOP).odb eco_func=$(BUILD)/eco/func.odb" \
+	DB=$(BUILD)/final/$(TOP).odb LAST=eco_setup \
+	  STAGES="cts=$(BUILD)/cts/$(TOP).odb shift_hold=$(BUILD)/shift_hold/$(TOP).odb groute=$(BUILD)/groute/$(TOP).odb eco_func=$(BUILD)/eco/func.odb eco_shift=$(BUILD)/eco/shift.odb" \
 	  $(OPENROAD) scripts/hold_classes.tcl > $(BUILD)/final/hold_classes.txt 2>&1; \
 	  status=$$?; grep -E '^(HOLD|CLASS|CELL|ERROR)' $(BUILD)/final/hold_classes.txt; test $$status -eq 0
 

@@ -99,30 +99,42 @@ if {!$retry} {
       openroad -no_init -exit [file dirname [info script]]/func_guard.tcl >@ stdout 2>@ stderr
     set guard [guarded_nets $guard_file]
   }
-  repair_design -slew_margin 35 -cap_margin 20
-  if {$mode eq "func"} {
-    repair_timing -setup -setup_margin 30 -repair_tns 100
+  if {$mode eq "setup"} {
+    # SETUP ON ROUTED PARASITICS
+    # The func session repairs nets that have no wires yet. On route-11 its
+    # slew repair put a BUFx2 at the driver of a 132 um net, the router laid
+    # the new net over 159 um, and func setup ended at -12.9 ps at SS. This
+    # session only sizes cells and swaps their threshold voltage, on the
+    # extracted parasitics of the routed database, so no net changes its pins
+    # and the repair sees the wires that sign-off reads.
+    repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffering \
+      -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  } else {
+    repair_design -slew_margin 35 -cap_margin 20
+    if {$mode eq "func"} {
+      repair_timing -setup -setup_margin 30 -repair_tns 100
+    }
+
+    # The guard holds for hold repair only. On route-8 it also kept the shift
+    # session's slew repair off a net that the func session had buffered, and
+    # sign-off read 541 ps of slew at SS there.
+    set guard [protect_nets $guard]
+
+    # The final stage swaps every cell of the lane paths to SLVT. The swap is
+    # made here ahead of the hold repair, so that both sessions time the lanes
+    # as they are signed off, and lane cells added here are SLVT too. On
+    # route-8 the swap after the ECO took cap_lane1_valid 0.6 ps under hold at
+    # SS in the shift mode.
+    source [file dirname [info script]]/lane_walk.tcl
+    lane_walk $block
+    set scan_hold_margin 12
+    set hold_margin 12
+    scan_hop_hold $scan_hold_margin {} 1
+    lane_hold $hold_margin {} 1 BUFx2_ASAP7_75t_SL
+    set lane_guard [protect_nets [lane_nets]]
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 10
+    release_nets [concat $guard $lane_guard]
   }
-
-  # The guard holds for hold repair only. On route-8 it also kept the shift
-  # session's slew repair off a net that the func session had buffered, and
-  # sign-off read 541 ps of slew at SS there.
-  set guard [protect_nets $guard]
-
-  # The final stage swaps every cell of the lane paths to SLVT. The swap is
-  # made here ahead of the hold repair, so that both sessions time the lanes
-  # as they are signed off, and lane cells added here are SLVT too. On
-  # route-8 the swap after the ECO took cap_lane1_valid 0.6 ps under hold at
-  # SS in the shift mode.
-  source [file dirname [info script]]/lane_walk.tcl
-  lane_walk $block
-  set scan_hold_margin 12
-  set hold_margin 12
-  scan_hop_hold $scan_hold_margin {} 1
-  lane_hold $hold_margin {} 1 BUFx2_ASAP7_75t_SL
-  set lane_guard [protect_nets [lane_nets]]
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 10
-  release_nets [concat $guard $lane_guard]
 
   # LEGALIZATION
   # Only new and resized cells may move. Every other cell is locked for the
