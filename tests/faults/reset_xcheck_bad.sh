@@ -28,7 +28,7 @@ run_case() {
 }
 
 # CASES
-run_case cfg_out_valid rtl/dpd_packet.sv "0,/^ *cfg_out_valid *<= *1'b0;/{/^ *cfg_out_valid *<= *1'b0;/d}"
+run_case cfg_out_valid rtl/dpd_packet.sv "0,/^ *out_valid_register *<= *1'b0;/{/^ *out_valid_register *<= *1'b0;/d}"
 run_case drv_valid rtl/dpd_drive.sv "0,/^ *entry_valid\\[i\\] *<= *1'b0;/{/^ *entry_valid\\[i\\] *<= *1'b0;/d}"
 
 exit $status
