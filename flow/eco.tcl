@@ -100,13 +100,37 @@ if {!$retry} {
     set guard [guarded_nets $guard_file]
   }
   if {$mode eq "setup"} {
-    # SETUP ON ROUTED PARASITICS
+    # SLEW AND SETUP ON ROUTED PARASITICS
     # The func session repairs nets that have no wires yet. On route-11 its
-    # slew repair put a BUFx2 at the driver of a 132 um net, the router laid
-    # the new net over 159 um, and func setup ended at -12.9 ps at SS. This
-    # session only sizes cells and swaps their threshold voltage, on the
-    # extracted parasitics of the routed database, so no net changes its pins
-    # and the repair sees the wires that sign-off reads.
+    # slew repair put BUFx2 cells at the drivers of long nets, the router
+    # laid one new net over 159 um where the driver was 55 um from its loads,
+    # and func setup ended at -12.9 ps at SS, with two pins over the slew
+    # limit. This session only sizes cells and swaps their threshold voltage,
+    # on the extracted parasitics of the routed database, so no net changes
+    # its pins and the repair sees the wires that sign-off reads.
+    # Pins within 10% of the kit's 320 ps limit are taken too, because this
+    # extraction and sign-off's differ by a few percent on long nets.
+    set_max_transition 288 [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -max_count 10000
+    set slew_report [sta::redirect_string_end]
+    set_max_transition 320 [current_design]
+    set larger {BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx12f BUFx8 BUFx16f}
+    foreach line [split $slew_report \n] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
+      set net [get_nets -of_objects [get_pins $pin]]
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_\w+)$} $master -> size flavor]
+          || ![dict exists $larger $size]} {
+        puts "ECO setup: $pin over its slew limit, driver $master left as it is"
+        continue
+      }
+      set new_master [dict get $larger $size]$flavor
+      replace_cell $cell $new_master
+      puts "ECO setup: $pin over its slew limit, driver [get_full_name $cell] $master to $new_master"
+    }
     repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffering \
       -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
   } else {
