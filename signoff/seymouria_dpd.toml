@@ -46,10 +46,10 @@ reason = "in test_mode the reset pins bypass their synchronizers (the plan's Res
 
 [[crossing]]
 scheme = "other"
-from = ["u_capture.gen_lane[*].fifo.entry"]
+from = ["u_capture.gen_lane[*].fifo.write_data", "u_capture.rise_data"]
 to = ["scan_out*"]
 modes = ["func"]
-reason = "a chain that ends on a cap_clk FIFO word drives its scan_out port; in the func mode scan_out carries no function and, as the integration notes state, is read only by the tester in test mode"
+reason = "chains 14 and 15 end on cap_clk capture flops (a lane FIFO's write word and a rising-edge lane flop), which drive their scan_out ports; in the func mode scan_out carries no function and, as the integration notes state, is read only by the tester in test mode"
 
 [[crossing]]
 scheme = "qualified"
