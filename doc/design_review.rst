@@ -218,7 +218,7 @@ covers it (runs/runs.rst, runs/signoff_runs.rst).
      - serious
      - A hold buffer accepted by the shift session against func setup without its wire can lose about 27 ps once routed, and the worst func path had +7.3 ps at SS. The ECO timed only the shift mode after its shift session, so the miss showed first at sign-off, as in route-5. A merged mode would leave test_mode free and put the reset bypass on every register.
      - Separate sessions stay. The shift sessions of the shift-hold stage and of the ECO keep every net with less than 30 ps of func setup at SS, read by a func timing of the same database (``flow/func_guard.tcl``), from their repair with set_dont_touch. The ECO stage ends with a func timing of its final parasitics at SS and FF (``flow/eco_check.tcl``) and fails below +7.3 ps of setup or below zero hold.
-     - ``tests/faults/eco_check_bad.sh`` (the 1.0 final database with its worst path swapped to RVT reads -61.5 ps at SS and fails); route-8's ECO check (failed at -12.9 ps with the 30 ps guard, passed at +30.0 ps with the 110 ps guard); sign-off of route-8: func setup +22.0 ps at SS (cfg_in_valid to cfg_out_valid); route-10's ECO check (+30.2 ps at SS, +206.5 at FF, hold +29.8 and +12.0 ps) and signoff-release-10 (func setup +21.9 ps at SS)
+     - ``tests/faults/eco_check_bad.sh`` (the 1.0 final database with its worst path swapped to RVT reads -61.5 ps at SS and fails); route-8's ECO check (failed at -12.9 ps with the 30 ps guard, passed at +30.0 ps with the 110 ps guard); sign-off of route-8: func setup +22.0 ps at SS (cfg_in_valid to cfg_out_valid); route-10's ECO check (+30.2 ps at SS, +206.5 at FF, hold +29.8 and +12.0 ps) and signoff-release-10 (func setup +21.9 ps at SS); route-11's ECO check stopped the build at -12.9 ps at SS (a BUFx2 wire buffer of the func session routed over 159 um), and the ECO's setup session, which sizes cells on the routed parasitics, closed it at +26.7 ps (runs/reset_entry.rst)
    * - R11-4
      - serious
      - One hold cell chosen by delay per area would pick the HB4xp67 (about 67 ps at SS) for every path. One such cell on a lane bit breaks the 40 ps lane spread, and on cfg_out_ready the step does not fit. The cfg_out_ready buffers of route-5 were asked for at SS, not FF.

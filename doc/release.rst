@@ -1,3 +1,80 @@
+Release 1.2
+===========
+
+Release 1.2 of seymouria_dpd is commit a52bfb0, signed off by the
+release run signoff-release-11: ``SIGNOFF PASS seymouria_dpd: 30 passed; not applicable: frozen,
+antenna, levels, faults`` with the release bars, which
+allow no open item (runs/signoff_runs.rst). It keeps the outline, the macro
+placement, the clocks, the modes, the constraints and the port pins of
+release 1.1, and repairs the entry into a core reset. Its layout is
+route-11, a new layout from synthesis on.
+
+What changed
+------------
+
+- ``cfg_in_ready``, ``cfg_out_valid`` and ``drv_valid`` are masked with the
+  synchronized core reset (837469d), so they are low from the second edge
+  that samples ``core_rst_n`` low, and no beat moves into a unit in reset.
+  The interface specification (Resets) gives the latency.
+- The bench judges the three ports from that edge on, and its resets run
+  has a reset-entry case that fails on the RTL of 1.1 (runs/reset_entry.rst).
+- The ECO stage ends with a setup session on the routed parasitics: BUF
+  drivers of nets with a pin over 288 ps are sized up, and a setup repair
+  sizes cells and swaps threshold voltages only (runs/reset_entry.rst).
+- The crossing entry for the chains that end on cap_clk flops names
+  route-11's tail flops, and the four-state reset check's bad case drops the
+  reset of the renamed register.
+- The locked limits give the planned 50,000 cells, so the size check allows
+  75,000; route-11 counts 48,626 (52,642 at synthesis).
+- The interface specification closes gaps in packets, requests, registers,
+  capture lanes and resets with the behaviour of the design, and the plan
+  states the acquire rule (first completed capture of the run, largest
+  ``C[k]``, lowest position on a tie).
+
+What was run
+------------
+
+- The bench with the reset-entry case on the RTL of 1.1 (fails, every
+  seed) and of 1.2 (passes, all 12 runs).
+- Route-11: three ``make signoff`` commands in one fresh clone with an
+  empty ``build/``, at 837469d (to the failed ECO check), c783657 (to the
+  sign-off run, which failed electrical and crossings) and 689be73 (ECO
+  stage and the rest; only rebuilt failed, against the 1.1 views).
+- The views of route-11 were committed (b21e6a3). On the same build,
+  signoff-record-11 renewed ``runs/signoff.csv`` and signoff-release-11
+  compared its figures with it.
+- ``make model-load`` on route-11 (the same commands, run by hand):
+  clock-to-output within 8.9 ps (SS) and 12.1 ps (FF) of the flat block at
+  2 fF and within 21.5 and 29.9 ps at 30 fF on the functional outputs,
+  worst at ``cfg_in_ready``; within 1.2 ps on scan_out.
+- ``make shift-power`` on route-11 (the same command, run by hand): 19.0 mW
+  (estimate).
+- CI: a dry run in a fresh clone of b21e6a3 with an empty HOME (``bash
+  .ci/run``, beside the record run) ended ``8 passed, 0 failed`` in 25 min
+  38 s.
+
+Targets
+-------
+
+The README's tables give every figure of route-11 with its run and commit,
+against release 1.1 and against the specification. Worse than in 1.1, each
+within its limit: the worst signal slew (300.7 ps at SS, on a net whose
+driver the setup session sized up), shift hold at FF (+3.0 ps), the port
+register skew (16.3 ps) and the core_clk insertion at SS (340.8 ps).
+
+What was not run
+----------------
+
+- No ATPG, no antenna check (the kit has no rules), no scan_clk insertion
+  in the project's clock report, no leakage at SS.
+- The reset-entry case runs with test_mode low only.
+- DRC ran on the 126 of the die's 630 windows that the sign-off command
+  drew.
+- Power in the shift mode is an estimate on assumed activity.
+- The time of one ``make signoff`` from an empty ``build/`` at the release
+  commit was not measured, since route-11 took three commands.
+- The Liberty models match the flat block at 10 fF only.
+
 Release 1.1
 ===========
 

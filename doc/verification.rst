@@ -98,9 +98,9 @@ design review table.
 Known weaknesses
 ----------------
 
-The sign-off mutant check passes its bars (29 of 30, and 16 of 20 in
-control logic, in the CI run of commit d33d62a). These
-survivors were read against the RTL and are not visible at the ports:
+The sign-off mutant check passes its bars (29 of 30, and 17 of 20 in
+control logic, in the sign-off run of route-11). These survivors were read
+against the RTL and are not visible at the ports:
 
 - A clock gate enable stuck at 1 (error and transform units) changes only
   power, because an idle unit keeps its outputs at zero.
@@ -108,8 +108,6 @@ survivors were read against the RTL and are not visible at the ports:
   is 0.
 - The correlator's ``carry_valid`` without its reset is cleared in the
   first cycle of the next pass, long before it is read.
-- A stale ``result_high`` in the transform's weighting pass is never
-  written and is recomputed before the next forward or inverse write.
 
 The handshake ports are judged low at every edge from the third after
 core_rst_n falls until the synchronized reset ends. That check and the reset

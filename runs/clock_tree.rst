@@ -419,3 +419,35 @@ the earliest macro (u_drive_ram3) 10.1 ps earlier, so the skew over
 registers and macros reads 72.0 ps against 68.9 (limit 80). The LANE
 lines come from the capture report's computation and equal the capture
 report of the same layout (``handoff/capture_report.rst``).
+
+Release 1.2, route-11
+---------------------
+
+Route-11 is a new layout from synthesis on, so its tree is built anew by
+the same tree stage. Its clock report (``make signoff-clocks`` inside the
+third ``make signoff`` of route-11, at 689be73), CLOCK and LANE lines as
+printed::
+
+    CLOCK ss core_clk registers 7287 insertion 340.8 skew 45.4 mean 317.0 (earliest coefm_rdata[255]$_DFFE_PP_/CLK, latest packet_coefm_wdata[119]$_SDFF_PP0_/CLK)
+    CLOCK ss core_clk macros 20 insertion 317.1 skew 47.5 mean 286.0 lead 31.0 (earliest u_drive_ram3.macro/clk, latest u_target_ram.macro/clk)
+    CLOCK ss core_clk overall skew 71.2
+    CLOCK ss cap_clk registers 756 insertion 135.6 skew 18.3 mean 121.5
+    LANE ss 0 spread 12.5 (late 12.5, early 10.9) setup_slack 207.7 hold_slack 235.4
+    LANE ss 1 spread 8.6 (late 8.6, early 8.3) setup_slack 209.4 hold_slack 239.1
+    LANE ss 2 spread 5.7 (late 5.7, early 5.1) setup_slack 209.1 hold_slack 241.7
+    LANE ss 3 spread 23.6 (late 23.6, early 21.3) setup_slack 190.3 hold_slack 243.7
+    CLOCK ff core_clk registers 7287 insertion 239.1 skew 46.0 mean 210.3 (earliest coefm_rdata[255]$_DFFE_PP_/CLK, latest packet_coefm_wdata[119]$_SDFF_PP0_/CLK)
+    CLOCK ff core_clk macros 20 insertion 214.0 skew 36.6 mean 190.2 lead 20.1 (earliest u_capture_ram1.macro/clk, latest u_target_ram.macro/clk)
+    CLOCK ff core_clk overall skew 61.7
+    CLOCK ff cap_clk registers 756 insertion 83.2 skew 10.3 mean 76.3
+    LANE ff 0 spread 8.8 (late 8.8, early 7.5) setup_slack 233.3 hold_slack 255.1
+    LANE ff 1 spread 5.4 (late 5.4, early 4.8) setup_slack 232.6 hold_slack 261.5
+    LANE ff 2 spread 2.8 (late 2.8, early 2.6) setup_slack 232.6 hold_slack 261.9
+    LANE ff 3 spread 21.8 (late 21.8, early 13.9) setup_slack 219.6 hold_slack 262.8
+    CLOCK REPORT PASS
+
+Against route-10 at SS the latest register is 6.0 ps later (340.8 ps, 9.2
+ps under the limit) and the skew over registers and macros 0.8 ps smaller
+(71.2 ps). At FF the register skew reads 46.0 ps and the skew over
+registers and macros 61.7 ps. Lane 3 again has the largest spread (23.6 ps
+at SS), set by its valid bit.

@@ -10,7 +10,8 @@ runs. Records: ``synth_trial.rst`` (synthesis and sizing),
 tree, failed), ``clock_tree.rst`` (tree trials and the final tree),
 ``signoff_runs.rst`` (whole sign-off runs on routed layouts),
 ``closure_route5.rst`` (route-5 and its final-stage ECOs),
-``timing_model.rst`` (the Liberty models against the flat block).
+``timing_model.rst`` (the Liberty models against the flat block),
+``hold_recovery.rst`` (release 1.1), ``reset_entry.rst`` (release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +205,15 @@ tree, failed), ``clock_tree.rst`` (tree trials and the final tree),
      - 0 router markers
      - 60,955
      - 8,476
+   * - route-11
+     - 837469d to the detailed route, ``make signoff`` in a fresh clone with an empty ``build/``; ECO stage and the rest at c783657 and again at 689be73 in the same clone; sign-off runs at b21e6a3 and a52bfb0 on the same build
+     - release 1.2 (reset entry): ECO check failed at -12.9 ps at 837469d, closed by the ECO's setup session; signoff-record-11 and signoff-release-11 (runs/reset_entry.rst, runs/signoff_runs.rst)
+     - +26.7 / 0
+     - +12.0 (func), +3.0 (shift)
+     - 0
+     - 0 router markers
+     - 60,399
+     - 8,435
 
 The CI run of d33d62a in a fresh clone (``bash .ci/run`` with an empty
 HOME) took 28 min 38 s and ended ``7 passed, 0 failed``. Its placed

@@ -328,3 +328,57 @@ clock pin slew 35.6 ps at TT; port register skew 13.6 ps at SS (core_clk);
 worst slew 244.8 ps at SS (limit 320); power 131.8 mW; IR drop 1.64% (11.5
 mV, VSS); DRC 0 violations (63,202 stock markers); wire length 641,961 um;
 die area 61,222 um2.
+
+route-11 and release 1.2
+------------------------
+
+Route-11 was built by ``make signoff`` in a fresh clone with an empty
+``build/``, in three commands (runs/reset_entry.rst). The sign-off run of
+the second command, at c783657, was stopped before its end; it had failed
+two classes::
+
+    FAIL  crossings    8 of 10 items passed, 147 s
+            fail unlisted/func: 2 crossings with no [[crossing]] entry: u_capture.gen_lane[3].fifo.write_data[15] (cap_clk) to scan_out[14] (core_clk), u_capture.rise_data[30] (cap_clk) to scan_out[15] (core_clk). ...
+            fail other/u_capture.gen_lane[*].fifo.entry: u_capture.gen_lane[*].fifo.entry, scan_out*: matches no crossing that an earlier entry has not taken; ...
+    FAIL  electrical   9 of 13 items passed, 204 s
+            fail slew/func/SS: 2 pins over; worst _70952_/C2 0.3671 ns (at most 0.32), _70882_/C2 0.327 ns (at most 0.32)
+
+The crossing entry now names the tail flops of route-11's chains 14 and 15,
+and the ECO's setup session sizes up the drivers of such nets. The sign-off
+run of the third command, at 689be73 (signoff-plain-11, kept as
+``signoff_plain11`` in the build), failed only rebuilt, against the views of
+release 1.1 then in ``handoff/``::
+
+    FAIL  rebuilt      1 of 8 items passed, 0 s
+            fail handoff/seymouria_dpd_ss.lib: 1371 entries differ from build/views/seymouria_dpd_ss.lib: ...
+    SIGNOFF FAIL seymouria_dpd (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults
+
+Its record check, read for information, passed 16 of 16 against the record
+of route-10. The lock was not compared there, since the clone has no locked
+limits beside it. The record and release runs ran from the main checkout,
+whose ``build/`` links to the same build:
+
+- signoff-record-11: ``make signoff-run SIGNOFF_FLAGS=--record`` at
+  b21e6a3 (the views of route-11 committed), 20 min 22 s beside a CI dry
+  run. Verdict ``SIGNOFF PASS seymouria_dpd: 29 passed; not applicable:
+  frozen, antenna, levels, faults, record``; lock 3 of 3 and rebuilt 8 of 8
+  among them. It renewed ``runs/signoff.csv`` (a52bfb0): cell area 8,434.91
+  um2, hold slack 0.00304 ns, power 131.629 mW, setup slack 0.026749 ns,
+  synth cells 52,642 and wire length 638,747 um changed.
+- signoff-release-11: ``make signoff-run SIGNOFF_FLAGS=--release`` at
+  a52bfb0 (the record committed), 19 min 54 s. Verdict ``SIGNOFF PASS
+  seymouria_dpd: 30 passed; not applicable: frozen, antenna, levels,
+  faults``; lock 3 of 3, rebuilt 8 of 8 and record 16 of 16 among them.
+  Release 1.2 is a52bfb0.
+
+Figures of signoff-release-11: setup +26.7 ps at SS (func,
+u_error.gain[4] to u_error.product_sum[38]), +160.1 at TT and +219.6 at FF;
+output setup +50.9 ps at SS (u_core_reset_sync to drv_valid, the new
+reset mask); hold +29.5, +17.1 and +12.0 ps at SS, TT and FF in func and
++12.1, +15.2 and +3.0 ps in shift; shift setup +1,375.6 ps at SS; clock pin
+slew 36.5 ps at TT; port register skew 16.3 ps at SS (core_clk); worst slew
+300.7 ps at SS (limit 320); size 48,626 cells against at most 75,000 (50,000
+planned); power 131.6 mW; IR drop 1.68% (11.7 mV, VSS); DRC 0 violations
+(126 of 630 windows drawn; 63,868 stock markers); wire length 638,747 um; die area 61,222 um2.
+The timing figures rest on the typical-only fakeram model and are
+estimates.

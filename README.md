@@ -1,8 +1,8 @@
 # seymouria-dpd
 
-**Release 1.1: commit d7c7ab1, signed off by the release run signoff-release-10** (`SIGNOFF PASS`, release bars; doc/release.rst). It recovers what the hold repair of 1.0 spent and drives scan_out at the pins, on the RTL, outline, macro and logic placement, clock tree, clocks, modes, constraints and pins of 1.0. Release 1.0 is commit f801441. The hand-off views in `handoff/` are release 1.1's (layout route-10).
+**Release 1.2: commit a52bfb0, signed off by the release run signoff-release-11** (`SIGNOFF PASS`, release bars; doc/release.rst). It repairs the entry into a core reset, so that no handshake port accepts a transfer while the logic behind it is in reset, on a new layout, route-11. Release 1.1 is commit d7c7ab1 and release 1.0 commit f801441. The hand-off views in `handoff/` are release 1.2's (layout route-11).
 
-To rebuild release 1.1: `git clone` this repository, `git checkout d7c7ab1`, and run `make signoff` with an empty `build/` (2 h 59 min 48 s at 8 threads for route-10, largest process 16.0 GB); then `make signoff-run SIGNOFF_FLAGS=--record` and `make signoff-run SIGNOFF_FLAGS=--release` as separate runs. Release 1.0 is rebuilt the same way from `git checkout f801441` (3 h 39 min at 8 threads for route-6, largest process 16.2 GB).
+To rebuild release 1.2: `git clone` this repository, `git checkout a52bfb0`, and run `make signoff` with an empty `build/`; then `make signoff-run SIGNOFF_FLAGS=--record` and `make signoff-run SIGNOFF_FLAGS=--release` as separate runs. Route-11 itself was built in three `make signoff` commands in one clone (runs/reset_entry.rst), so the time of one command from an empty `build/` was not measured; its stages to the detailed route took 1 h 0 min and the ECO stage 42 min at 8 threads, and the largest process took 17.4 GB. Releases 1.1 and 1.0 are rebuilt the same way from `git checkout d7c7ab1` and `git checkout f801441`.
 
 seymouria-dpd is the iterative learning predistortion engine of a coherent
 transmitter DSP. It streams a 1,024-sample drive frame per tributary (XI,
@@ -17,114 +17,121 @@ L-shaped outline of 349.92 x 174.96 um around the monitor receiver.
 ![layout](runs/layout.png)
 
 The picture is drawn by `make layout-picture` (`flow/layout_picture.py`)
-from the final DEF of run route-10: the 20 macros by name, cell density,
+from the final DEF of run route-11: the 20 macros by name, cell density,
 the routed core_clk (yellow), cap_clk (cyan) and scan_clk (magenta) trees,
 the pin groups on the edges, and the notch at the lower right. The
 full-wire picture of the same GDS is `runs/routed.png` (`make
 routed-picture`).
 
-## Release 1.1
+## Release 1.2
 
-Route-10, the layout of release 1.1, was built by `make signoff` as one
-command in a fresh clone of 82e2fdc with an empty `build/`. Every stage
-from the clock tree to the ECO came out byte for byte as in the routed
-builds route-8 and route-9 that led to it (runs/hold_recovery.rst). Its
-sign-off run failed only the rebuilt item against the 1.0 views then in
-`handoff/`; with the views of route-10 committed, signoff-record-10
-renewed `runs/signoff.csv` and the release run signoff-release-10 ended
-`SIGNOFF PASS seymouria_dpd: 30 passed; not applicable: frozen, antenna, levels, faults`.
+In release 1.1, `cfg_in_ready`, `cfg_out_valid` and `drv_valid` came from
+registers that the synchronous reset clears, so each fell one edge after
+the synchronized core reset rose. A beat presented in the cycle before the
+third core_clk edge after `core_rst_n` fell still moved, into a decoder or
+drive unit already in reset, and a request was lost. Each of the three
+outputs is now masked with the synchronized reset (`rtl/dpd_packet.sv`,
+`rtl/dpd_drive.sv`, commit 837469d), so the ports are low from the second
+edge that samples the pin low. The bench judges the three ports from that
+edge on and has a reset-entry case in its resets run, which fails on the
+RTL of 1.1 and passes on 1.2 (runs/reset_entry.rst). The interface
+specification (Resets) states the latency.
 
-What changed against 1.0 (runs/hold_recovery.rst, doc/release.rst): the
-clock tree stage orders the scan chains again by leaf buffer and drives
-each scan_out pin from a buffer at the pin; hold is repaired by class of
-path (delay cells only at scan inputs, the smallest buffer elsewhere,
-capture lanes only on all nine bits alike) with the margins of a
-correlation run; the shift sessions keep the nets with little func setup
-out of their repair, and the ECO ends with a func timing that fails below
-+7.3 ps of setup; the final stage swaps no cell by name.
+The RTL change needs a new layout. Route-11 comes from the flow of 1.1 with
+one addition found on it: the ECO stage ends with a third session that
+sizes cells only, on the extracted parasitics of the routed database
+(`flow/eco.tcl`, MODE=setup). The func session's slew repair had put BUFx2
+wire buffers on nets that it timed without wires, and after routing one of
+them left func setup at -12.9 ps at SS and two others left pins over the
+slew limit. The setup session sized those two drivers up and swapped three
+cells to SLVT. The crossing entry for the chains that end on cap_clk flops
+names route-11's tail flops, and the four-state reset check's bad case
+follows the renamed register.
 
-| figure | 1.0 (route-6) | 1.1 target | 1.1 (route-10) | run, commit |
-|---|---|---|---|---|
-| hold cells | 8,587 | at most 4,293 | 2,437 | make hold-classes on route-10, 82e2fdc |
-| scan_out transition at the pin, SS, 10 fF | 688.3 ps | no more than the worst functional output | 48.8 ps at scan_out[6] (worst functional output 184.7 ps at cfg_out_valid) | make check-views on route-10, 82e2fdc |
-| func setup slack at SS | +7.3 ps | +7.3 ps or more | +21.9 ps (cfg_in_valid to cfg_out_valid) | signoff-release-10, d7c7ab1 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS seymouria_dpd: 30 passed; not applicable: frozen, antenna, levels, faults | signoff-release-10, d7c7ab1 |
-| cells without fill, cell area | 67,190, 8,937.0 um2 | given | 60,955, 8,476.4 um2 | signoff-release-10, d7c7ab1 |
-| power, bench workload, TT | 131.9 mW | given | 131.8 mW | signoff-release-10, d7c7ab1 |
-| core_clk insertion SS / FF | 341.8 / 233.8 ps | given | 334.8 / 232.9 ps | clock report of route-10, 82e2fdc |
-| core_clk skew, registers SS / FF | 45.0 / 39.7 ps | given | 43.2 / 42.0 ps | clock report of route-10, 82e2fdc |
-| core_clk skew over registers and macros SS / FF | 68.9 / 57.9 ps | given | 72.0 / 58.9 ps | clock report of route-10, 82e2fdc |
-| lane spreads at SS, lanes 0 to 3 | 28.1, 15.4, 8.2, 21.9 ps | given | 12.0, 6.9, 6.9, 22.5 ps | capture report of route-10, 82e2fdc |
-| lane spreads at FF, lanes 0 to 3 | 14.0, 8.8, 5.5, 10.0 ps | given | 6.9, 5.2, 4.7, 20.2 ps | capture report of route-10, 82e2fdc |
-| port register skew, core_clk, SS | 14.2 ps | given | 13.6 ps | signoff-release-10, d7c7ab1 |
-| wall time of `make signoff`, global route, ECO | 3 h 39 min, 65 min, 64 min | given | 3 h 0 min, 21 min, 46 min | route-10, 82e2fdc |
+| figure | 1.1 (route-10) | 1.2 (route-11) | run, commit |
+|---|---|---|---|
+| func setup slack SS / TT / FF (estimate: typical-only SRAM model) | +21.9 / +149.0 / +214.9 ps | +26.7 / +160.1 / +219.6 ps | signoff-release-11, a52bfb0 |
+| func hold slack SS / TT / FF (estimate: typical-only SRAM model) | +29.8 / +18.3 / +12.0 ps | +29.5 / +17.1 / +12.0 ps | signoff-release-11, a52bfb0 |
+| shift hold slack SS / TT / FF (estimate: typical-only SRAM model) | +13.7 / +16.2 / +5.9 ps | +12.1 / +15.2 / +3.0 ps | signoff-release-11, a52bfb0 |
+| hold cells | 2,437 | 2,014 | hold classes of route-11, 689be73 |
+| cells without fill, cell area | 60,955, 8,476.4 um2 | 60,399, 8,434.9 um2 | signoff-release-11, a52bfb0 |
+| power, bench workload, TT (estimate: typical-only SRAM model) | 131.8 mW | 131.6 mW | signoff-release-11, a52bfb0 |
+| static IR drop, worst rail | 1.64% (11.5 mV) | 1.68% (11.7 mV) | signoff-release-11, a52bfb0 |
+| core_clk insertion SS / FF | 334.8 / 232.9 ps | 340.8 / 239.1 ps | clock report of route-11, 689be73 |
+| core_clk skew over registers and macros SS / FF | 72.0 / 58.9 ps | 71.2 / 61.7 ps | clock report of route-11, 689be73 |
+| lane spreads at SS, lanes 0 to 3 | 12.0, 6.9, 6.9, 22.5 ps | 12.5, 8.6, 5.7, 23.6 ps | capture report of route-11, 689be73 |
+| port register skew, core_clk, SS | 13.6 ps | 16.3 ps | signoff-release-11, a52bfb0 |
+| worst signal slew, SS (limit 320 ps) | 244.8 ps | 300.7 ps | signoff-release-11, a52bfb0 |
+| scan_out transition at the pin, SS, 10 fF | 48.8 ps (worst functional output 184.7 ps) | 49.2 ps (worst functional output 212.4 ps) | make check-views on route-11, 689be73 |
 
-Three figures of the table and the hold slack at SS are worse than in 1.0,
-each within its limit:
+Figures that got worse, each within its limit:
 
-- Skew over registers and macros, +3.1 ps at SS and +1.0 at FF (limit 80
-  ps): the tree is 1.0's cell for cell, and with the new routing the
-  earliest macro clock (u_drive_ram3) comes about 10 ps earlier while the
-  latest register comes 7 ps earlier. The register skew at FF rises by
-  2.3 ps for the same reason.
-- Lane 3 spread, +0.6 ps at SS and +10.2 ps at FF (limit 40 ps): in both
-  releases the valid bit sets the spread. In 1.1 the lane cells sit
-  behind the capture gates, so the input buffer of cap_lane3_valid drives
-  the valid's whole net (11.6 fF at FF, against 5.2 fF in 1.0 where a hold
-  buffer split it). At FF its falling-edge flop sees the valid 20.2 ps
-  after the earliest data bit (8.7 ps in 1.0).
-- Clock pin slew at TT, 35.6 ps against 33.9 (limit 60): the worst pin is
-  the same flop on the same leaf net (15 sinks), whose routed wire is 37.8
-  um against 37.1.
-- Hold slack at SS: func +29.8 ps against +34.0, shift +13.7 against
-  +21.9 (cap_lane1_valid). The repairs ask for their margins at FF, where
-  hold binds, and 1.0's 6,150 more hold cells left SS slack that no limit
-  asked for. At FF, hold is +12.0 ps in func (+5.2 in 1.0) and +5.9 in
-  shift (+5.2).
+- The worst signal slew (300.7 ps at SS) is on one of the two nets whose
+  BUFx2 drivers the setup session sized up to BUFx4 (`_70952_/C2`, 367.1
+  ps before). Its wire, not its driver, sets the rest.
+- Shift hold at FF, +3.0 ps (`cfg_in_valid` to `u_packet.state[7]`): the
+  net of `cfg_in_valid` has under 110 ps of func setup at SS, so the guard
+  of the ECO's shift session keeps it out of the hold repair (design review
+  R11-3), which left that endpoint at +3.7 ps in the flow's timing
+  (RSZ-0064, not every hold check within the 12 ps margin).
+- Port register skew, 16.3 ps against the limit of 47.05, follows the new
+  placement and tree.
+- The core_clk insertion rose by 6 ps at SS, to 340.8 ps against the
+  limit of 350.
+
+Scripts that served release 1.1 and that route-11 does not need stay in the
+tree and outside the build and CI: `make gate` and `scripts/compare_tree.tcl`
+compare a clock tree with release 1.0's cell for cell, and
+`scripts/hold_causes.py` gives the cause table of 1.0's hold buffers. They
+run at commit 82e2fdc against a release 1.0 build (runs/hold_recovery.rst).
 
 **RTL.** The RTL was frozen at commit 27443d8. Commit dd7915b changed
 `dpd_drive` and `dpd_packet` for the setup report of route-3 (its message
-gives the endpoint classes); nothing else in `rtl/` changed, in 1.0 or in
-1.1.
+gives the endpoint classes), and commit 837469d masks their three handshake
+outputs with the reset (release 1.2). Nothing else in `rtl/` changed.
 
 The design is flat, so the sign-off command's timing is the flat timing.
 
-## Targets and results (release 1.1)
+## Targets and results (release 1.2)
 
-Each figure names its run (runs/runs.rst, runs/signoff_runs.rst, runs/clock_tree.rst,
-runs/hold_recovery.rst) and the commit whose flow or whose checkout made
-it. Route-10 was built at 82e2fdc; the sign-off runs read its build from
-later commits that change no stage input. SS is the slow corner (0.63 V,
-100 C), FF the fast one. The table of release 1.0 is in doc/release.rst.
+Each figure names its run (runs/runs.rst, runs/signoff_runs.rst,
+runs/reset_entry.rst) and the commit whose flow or whose checkout made it.
+Route-11's stages were built at 837469d (to the detailed route) and 689be73
+(ECO to the views); the sign-off runs read its build from later commits
+that change no stage input. SS is the slow corner (0.63 V, 100 C), FF the
+fast one. Setup, hold and power rest on the typical-only fakeram model,
+with the macros timed under a 10% derate, so those figures are estimates.
+The tables of releases 1.0 and 1.1 are in doc/release.rst.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| outline | L-shaped, 2:1 bounding box; die area at most 61,230 um2 | 349.92 x 174.96 um (61,222 um2), notch 175 x 87.5 um at the lower right | signoff-release-10, d7c7ab1 |
-| core_clk | 1.0625 GHz (0.941 ns), setup uncertainty 28 ps | setup slack +21.9 ps at SS (cfg_in_valid to cfg_out_valid), +149.0 ps at TT, +214.9 ps at FF; output setup +41.8 ps at SS | signoff-release-10, d7c7ab1 |
-| cap_clk | 500 MHz, both edges | met at SS, TT and FF; capture lanes: worst setup slack 190.1 ps, hold 238.5 ps at SS | signoff-release-10, d7c7ab1; capture report of route-10, 82e2fdc |
-| hold | 8 ps uncertainty, every corner | met in func (+29.8, +18.3, +12.0 ps) and shift (+13.7, +16.2, +5.9 ps) at SS, TT and FF | signoff-release-10, d7c7ab1 |
-| scan_clk shift mode | 100 MHz | setup met at every corner (at least +1,377.7 ps) | signoff-release-10, d7c7ab1 |
-| port budgets | drive 430 ps, configuration 470 ps, lanes 300 ps around each edge | met; port registers within 47.05 ps of the mean arrival: 0 of 424 over, worst 13.6 ps at SS | signoff-release-10, d7c7ab1 |
-| core_clk insertion | at most 350 ps | 334.8 ps at SS, 232.9 ps at FF | clock report of route-10, 82e2fdc |
-| core_clk skew | at most 80 ps over registers and macros | registers 43.2 ps at SS, 42.0 at FF; over registers and macros 72.0 ps at SS, 58.9 at FF; macro lead 29.4 ps at SS | clock report of route-10, 82e2fdc |
-| cap_clk insertion, lane skew | at most 350 ps; each lane's data-to-clock spread at most 40 ps | 137.8 ps; lanes 12.0, 6.9, 6.9, 22.5 ps at SS, at most 20.2 ps at FF (the clock report and the capture report share one computation and print the same figures); setup and hold met on both edges | capture report and clock report of route-10, 82e2fdc |
-| clock pin slew | 60 ps at TT (sign-off) | 35.6 ps worst at TT, 0 of 8,043 pins over | signoff-release-10, d7c7ab1 |
-| slew, capacitance | Liberty's limits | no pin over its limit in either mode at SS, TT or FF (worst 244.8 ps at SS against 320); capacitance met | signoff-release-10, d7c7ab1 |
-| scan_out transition | no more than the worst functional output (release 1.1) | 48.8 ps at SS and 10 fF, worst functional output 184.7 ps | make check-views on route-10, 82e2fdc |
-| standard cells | about 50,000 | 52,712 at synthesis; 60,955 in the final layout without fill, of which 2,437 hold cells | signoff-release-10, d7c7ab1; make hold-classes on route-10 |
+| outline | L-shaped, 2:1 bounding box; die area at most 61,230 um2 | 349.92 x 174.96 um (61,222 um2), notch 175 x 87.5 um at the lower right | signoff-release-11, a52bfb0 |
+| core_clk | 1.0625 GHz (0.941 ns), setup uncertainty 28 ps | setup slack +26.7 ps at SS (u_error.gain[4] to u_error.product_sum[38]), +160.1 ps at TT, +219.6 ps at FF; output setup +50.9 ps at SS (estimate: typical-only SRAM model) | signoff-release-11, a52bfb0 |
+| cap_clk | 500 MHz, both edges | met at SS, TT and FF; capture lanes: worst setup slack 190.3 ps, hold 235.4 ps at SS | signoff-release-11, a52bfb0; capture report of route-11, 689be73 |
+| hold | 8 ps uncertainty, every corner | met in func (+29.5, +17.1, +12.0 ps) and shift (+12.1, +15.2, +3.0 ps) at SS, TT and FF (estimate: typical-only SRAM model) | signoff-release-11, a52bfb0 |
+| scan_clk shift mode | 100 MHz | setup met at every corner (at least +1,375.6 ps) | signoff-release-11, a52bfb0 |
+| port budgets | drive 430 ps, configuration 470 ps, lanes 300 ps around each edge | met; port registers within 47.05 ps of the mean arrival: 0 of 425 over, worst 16.3 ps at SS | signoff-release-11, a52bfb0 |
+| core_clk insertion | at most 350 ps | 340.8 ps at SS, 239.1 ps at FF | clock report of route-11, 689be73 |
+| core_clk skew | at most 80 ps over registers and macros | registers 45.4 ps at SS, 46.0 at FF; over registers and macros 71.2 ps at SS, 61.7 at FF; macro lead 31.0 ps at SS | clock report of route-11, 689be73 |
+| cap_clk insertion, lane skew | at most 350 ps; each lane's data-to-clock spread at most 40 ps | 135.6 ps; lanes 12.5, 8.6, 5.7, 23.6 ps at SS, at most 21.8 ps at FF (the clock report and the capture report share one computation and print the same figures); setup and hold met on both edges | capture report and clock report of route-11, 689be73 |
+| clock pin slew | 60 ps at TT (sign-off) | 36.5 ps worst at TT, 0 of 8,043 pins over | signoff-release-11, a52bfb0 |
+| slew, capacitance | Liberty's limits | no pin over its limit in either mode at SS, TT or FF (worst 300.7 ps at SS against 320); capacitance met | signoff-release-11, a52bfb0 |
+| scan_out transition | no more than the worst functional output | 49.2 ps at SS and 10 fF, worst functional output 212.4 ps | make check-views on route-11, 689be73 |
+| standard cells | about 50,000 (size check: at most 75,000) | 52,642 at synthesis, 48,626 of them counted by the size check (buffers and ties aside); 60,399 in the final layout without fill, of which 2,014 hold cells | signoff-release-11, a52bfb0; hold classes of route-11 |
 | SRAM macros | 20 | 16 x 256x64, 3 x 256x128, 1 x 256x32 | 27443d8 |
-| starting utilization | 53% over the L | 53.1% at floorplan; 55.2% final | targets of route-10, 82e2fdc |
-| SLVT share | at most 35% of cells | 4.8% (2,918 of 60,955) | targets of route-10, 82e2fdc |
-| static IR drop | at most 3% per rail | 1.64% (11.5 mV) worst rail, VSS; passes | signoff-release-10, d7c7ab1 |
-| power | (figure only) | 131.8 mW on the bench workload at the typical corner: fakeram allowance 113.3 mW, clock 8.4 mW, leakage 2.7 mW | signoff-release-10, d7c7ab1 |
-| signal layers | M2 to M7 | signals M2 to M7, clock nets M6 and M7; routing check passes | signoff-release-10, d7c7ab1 |
-| routing, DRC, LVS, antenna | clean | router markers 0; DRC 0 violations (63,202 stock markers in rules that stock blocks break too, not judged); LVS passes; antenna: the kit has no rules | signoff-release-10, d7c7ab1 |
-| equivalence, crossings | pass | equiv, rtl, crossings pass | signoff-release-10, d7c7ab1 |
-| iteration time | at most 32,000 core cycles at fourfold averaging | 27,201 (bench_iteration_cycles) | signoff-release-10, d7c7ab1 |
-| testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | bench 17 of 17; lines 97.2%, branches 96.2%; mutants 29 of 30 and 16 of 20 in control logic; gate-level runs 24 of 24 items | signoff-release-10, d7c7ab1 |
-| scan | 16 chains over every flop, shift on the final netlist | 16 chains of 502 to 503 flops (8,043), ordered by leaf buffer; shift simulation passes on the final netlist | make signoff-scan-shift on route-10, 82e2fdc |
-| four-state reset | no control output unknown after reset | passes; its bad cases fail | make signoff-xcheck on route-10, 82e2fdc |
-| hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC of both modes | built and committed in `handoff/` (Liberty as late and early libraries); LEF check passes (notch free); timing model matches setup, hold, clock-to-output, insertion and the capture lanes within 0.00 ps at SS and FF; rebuilt check holds the committed views equal to the built ones | make check-views on route-10, 82e2fdc; signoff-release-10 |
+| starting utilization | 53% over the L | 53.1% at floorplan; 55.1% final | targets of route-11, 689be73 |
+| SLVT share | at most 35% of cells | 5.2% (3,123 of 60,399) | targets of route-11, 689be73 |
+| static IR drop | at most 3% per rail | 1.68% (11.7 mV) worst rail, VSS; passes (estimate: typical-only SRAM power) | signoff-release-11, a52bfb0 |
+| power | (figure only) | 131.6 mW on the bench workload at the typical corner: fakeram allowance 113.3 mW, clock 8.4 mW, leakage 2.7 mW (estimate: typical-only SRAM model) | signoff-release-11, a52bfb0 |
+| signal layers | M2 to M7 | signals M2 to M7, clock nets M6 and M7; routing check passes | signoff-release-11, a52bfb0 |
+| routing, DRC, LVS, antenna | clean | router markers 0; DRC 0 violations on the 126 of 630 windows that the command drew (63,868 stock markers in rules that stock blocks break too, not judged); LVS passes; antenna: the kit has no rules | signoff-release-11, a52bfb0 |
+| equivalence, crossings | pass | equiv, rtl, crossings pass | signoff-release-11, a52bfb0 |
+| iteration time | at most 32,000 core cycles at fourfold averaging | 27,201 (bench_iteration_cycles) | signoff-release-11, a52bfb0 |
+| testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | bench 17 of 17 (the reset-entry case among them); lines 97.2%, branches 96.2%; mutants 29 of 30 and 17 of 20 in control logic; gate-level runs 24 of 24 items | signoff-release-11, a52bfb0 |
+| reset entry | no port accepts a transfer while the logic behind it is in reset | cfg_in_ready, cfg_out_valid and drv_valid low from the second edge that samples core_rst_n low; bench resets runs pass, and fail on the RTL of 1.1 | signoff-release-11, a52bfb0; runs/reset_entry.rst |
+| scan | 16 chains over every flop, shift on the final netlist | 16 chains of 502 to 503 flops (8,043), ordered by leaf buffer; shift simulation passes on the final netlist | make signoff-scan-shift on route-11, 689be73 |
+| four-state reset | no control output unknown after reset | passes; its bad cases fail | make signoff-xcheck on route-11, 689be73 |
+| hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC of both modes | built and committed in `handoff/` (Liberty as late and early libraries); LEF check passes (notch free); timing model matches setup, hold, clock-to-output, insertion and the capture lanes within 0.00 ps at SS and FF; rebuilt check holds the committed views equal to the built ones | make check-views on route-11, 689be73; signoff-release-11 |
 
 Nothing stands open: there is no pending list, since the release bars
 allow no open item. The known limits are in doc/release.rst and the
@@ -160,13 +167,13 @@ for by a project script.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, sign-off of lock, design, bench, coverage and mutants, the flow through placement, `signoff --early` on the placed database, the floorplan and scan target check with its bad case, the placement targets with their bad cases, and the four-state reset check with its bad case |
-| `make final` | synthesis to the filled, routed database under `build/final/` (placement, stitch, clock tree, shift-mode hold, global and detailed route, ECO, fill) |
+| `make final` | synthesis to the filled, routed database under `build/final/` (placement, stitch, clock tree, shift-mode hold, global and detailed route, ECO in three sessions, fill) |
 | `make gds`, `make views` | the GDS, and the hand-off views (LEF with the notch free, netlist, SPEF, SDC of both modes, late and early Liberty at SS and FF without the port driver) |
 | `make capture-report`, `make check-views`, `make handoff RUN=name` | the per-lane capture report; the LEF and timing-model checks; the copy of the small views into `handoff/` with a manifest of the large ones |
 | `make layout-picture`, `make routed-picture` | the README picture and the full-wire picture of the final layout |
 | `make signoff` | all of the above and the layout pictures, then the clock report and the capture report at SS and FF, the view checks (LEF and timing model), the placement targets, the scan shift simulation on the final netlist, the four-state reset check, every project check on its bad inputs, and the whole sign-off run; it fails if any of them fails |
 | `make report`, `make stitch`, `make cts`, `make picture` | placed timing, scan stitching, the clock tree stage (which orders the scan chains again by leaf buffer), the placed picture |
-| `make gate REFERENCE=<release 1.0 build>` | the gate before routing: the clock tree against release 1.0's cell for cell, the scan shift simulation of the shift-hold netlist, and the hold cells by class |
+| `make gate REFERENCE=<release 1.0 build>` | the gate before routing of release 1.1, run at 82e2fdc: the clock tree against release 1.0's cell for cell, the scan shift simulation of the shift-hold netlist, and the hold cells by class |
 | `make hold-classes` | the hold cells of the final layout by class of path, stage and cell |
 | `make shift-power` | the shift-mode power estimate on assumed activity |
 | `make model-load` | the timing models against the flat block with 2 fF and 30 fF on every output (a study, printed and not judged) |
