@@ -49,9 +49,9 @@ What was run
   worst at ``cfg_in_ready``; within 1.2 ps on scan_out.
 - ``make shift-power`` on route-11 (the same command, run by hand): 19.0 mW
   (estimate).
-- CI: a dry run in a fresh clone of b21e6a3 with an empty HOME (``bash
-  .ci/run``, beside the record run) ended ``8 passed, 0 failed`` in 25 min
-  38 s.
+- CI: dry runs in fresh clones with an empty HOME (``bash .ci/run``) ended
+  ``8 passed, 0 failed``: b21e6a3 in 25 min 38 s beside the record run, and
+  b685bc0 (the release notes) in 24 min 19 s.
 
 Targets
 -------
