@@ -13,7 +13,7 @@ TIMED := /usr/bin/time -v -o
 export BUILD
 
 .PHONY: synth floorplan scan pdn place report ir picture stitch cts clocks shift_hold groute droute eco final gds views routed-picture layout-picture \
-  signoff signoff-scripts targets scan-shift gate-scan-shift hold-classes shift-power clean FORCE
+  signoff signoff-scripts targets scan-shift gate-scan-shift hold-classes shift-power capture-burst crossing-delays clean FORCE
 .SECONDEXPANSION:
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -244,6 +244,25 @@ hold-classes: $(BUILD)/final/$(TOP).odb
 
 signoff-xcheck:
 	python3 scripts/reset_xcheck.py
+
+# Burst sweep of the capture unit, the source of the burst figure of the
+# interface specification (Capture lanes); outside make signoff and CI. The
+# second sweep delays the synchronizer inputs by route-11's crossing delays
+# at SS (crossing-delays), rounded up; the bad input must fail.
+capture-burst:
+	mkdir -p $(BUILD)/capture_burst
+	python3 scripts/capture_burst.py $(BUILD)/capture_burst/capture_burst_rtl.rst
+	python3 scripts/capture_burst.py $(BUILD)/capture_burst/capture_burst_delays.rst --write-ns 0.25 --read-ns 0.13
+	python3 scripts/capture_burst.py $(BUILD)/capture_burst/capture_burst_avg3.rst --avg 3 --after 3000 --steps 48
+	! python3 scripts/capture_burst.py $(BUILD)/capture_burst/bad.rst --steps 2 --bad
+
+# Data delays into the pointer synchronizers of the routed layout, per corner.
+crossing-delays: $(BUILD)/final/$(TOP).odb $(BUILD)/views/$(TOP).spef
+	for corner in ss ff; do \
+	  CORNER=$$corner $(OPENROAD) scripts/crossing_delays.tcl > $(BUILD)/final/crossing_delays_$$corner.txt 2>&1; \
+	  status=$$?; grep -E '^(CROSSING|ROUND|FAIL|ERROR)' $(BUILD)/final/crossing_delays_$$corner.txt; \
+	  test $$status -eq 0 || exit 1; \
+	done
 
 # Each project check must fail on its bad inputs.
 signoff-faults: $(BUILD)/final/$(TOP).odb
