@@ -13,8 +13,7 @@ What changed
 ------------
 
 - ``cfg_in_ready``, ``cfg_out_valid`` and ``drv_valid`` are masked with the
-  synchronized core reset (837469d), so they are low from the second edge
-  that samples ``core_rst_n`` low, and no beat moves into a unit in reset.
+  synchronized core reset (837469d), so no beat moves into a unit in reset.
   The interface specification (Resets) gives the latency.
 - The bench judges the three ports from that edge on, and its resets run
   has a reset-entry case that fails on the RTL of 1.1 (runs/reset_entry.rst).
@@ -59,8 +58,10 @@ Targets
 The README's tables give every figure of route-11 with its run and commit,
 against release 1.1 and against the specification. Worse than in 1.1, each
 within its limit: the worst signal slew (300.7 ps at SS, on a net whose
-driver the setup session sized up), shift hold at FF (+3.0 ps), the port
-register skew (16.3 ps) and the core_clk insertion at SS (340.8 ps).
+driver the setup session sized up), shift hold at FF (+3.0 ps, from
+``cfg_in_valid``, whose net the guard of the ECO's shift session keeps out
+of the hold repair: design review R11-3), the port register skew (16.3 ps)
+and the core_clk insertion at SS (340.8 ps).
 
 What was not run
 ----------------
@@ -74,6 +75,15 @@ What was not run
 - The time of one ``make signoff`` from an empty ``build/`` at the release
   commit was not measured, since route-11 took three commands.
 - The Liberty models match the flat block at 10 fF only.
+
+Documents after release 1.2
+---------------------------
+
+The interface specification (Capture lanes) gives at most 4 pairs, no
+longer 5, as the burst that the lane FIFOs absorb; the burst sweep of the
+capture unit (runs/capture_burst.rst) overflowed from 4.52 pairs on the RTL
+and from 4.35 with route-11's crossing delays at SS. The design and the
+layout of release 1.2 are unchanged.
 
 Release 1.1
 ===========
@@ -199,7 +209,7 @@ with its run and commit. Against release 1.0:
      - 3 h 38 min 51 s
      - 2 h 59 min 48 s
 
-The README explains each figure that got worse: the skew over registers
+Figures that got worse, each within its limit: the skew over registers
 and macros (the earliest macro clock comes earlier with the new routing),
 lane 3 (its valid bit's input buffer now drives the whole valid net), the
 clock pin slew (35.6 against 33.9 ps at TT, on the same leaf net), and the

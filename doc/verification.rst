@@ -115,6 +115,13 @@ entry case run only with test_mode low, and only with pin changes between
 edges. The ports are sampled at the falling edge, so a change between the
 falling and the rising edge would not be seen.
 
+The bench's lanes run brings bursts of 3 pairs more than the core side
+drains, below the interface specification's figure of 4 (Capture lanes). The
+figure itself comes from the burst sweep (``scripts/capture_burst.py``,
+runs/capture_burst.rst), which runs on the capture unit with its FIFOs, not
+on the whole block, and with the pointer synchronizers either as in the RTL
+or with fixed input delays, not with the gate-level netlist.
+
 The four-state reset check (``scripts/reset_xcheck.py``) does not catch a
 missing reset of the sequencer's state register, because Icarus takes the
 ``default`` branch of a case on an unknown state and so recovers in

@@ -11,7 +11,8 @@ tree, failed), ``clock_tree.rst`` (tree trials and the final tree),
 ``signoff_runs.rst`` (whole sign-off runs on routed layouts),
 ``closure_route5.rst`` (route-5 and its final-stage ECOs),
 ``timing_model.rst`` (the Liberty models against the flat block),
-``hold_recovery.rst`` (release 1.1), ``reset_entry.rst`` (release 1.2).
+``hold_recovery.rst`` (release 1.1), ``reset_entry.rst`` (release 1.2),
+``capture_burst.rst`` (the burst figure of the interface specification).
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,8 @@
 # seymouria-dpd
 
-**Release 1.2: commit a52bfb0, signed off by the release run signoff-release-11** (`SIGNOFF PASS`, release bars; doc/release.rst). It repairs the entry into a core reset, so that no handshake port accepts a transfer while the logic behind it is in reset, on a new layout, route-11. Release 1.1 is commit d7c7ab1 and release 1.0 commit f801441. The hand-off views in `handoff/` are release 1.2's (layout route-11).
+**Release 1.2: commit a52bfb0, signed off by the release run signoff-release-11** (`SIGNOFF PASS`, release bars; doc/release.rst). Release 1.1 is commit d7c7ab1 and release 1.0 commit f801441. The hand-off views in `handoff/` are release 1.2's (layout route-11).
 
-To rebuild release 1.2: `git clone` this repository, `git checkout a52bfb0`, and run `make signoff` with an empty `build/`; then `make signoff-run SIGNOFF_FLAGS=--record` and `make signoff-run SIGNOFF_FLAGS=--release` as separate runs. Route-11 itself was built in three `make signoff` commands in one clone (runs/reset_entry.rst), so the time of one command from an empty `build/` was not measured; its stages to the detailed route took 1 h 0 min and the ECO stage 42 min at 8 threads, and the largest process took 17.4 GB. Releases 1.1 and 1.0 are rebuilt the same way from `git checkout d7c7ab1` and `git checkout f801441`.
+To rebuild release 1.2: `git clone` this repository, `git checkout a52bfb0`, and run `make signoff` with an empty `build/`; then `make signoff-run SIGNOFF_FLAGS=--record` and `make signoff-run SIGNOFF_FLAGS=--release` as separate runs. The time of one `make signoff` from an empty `build/` at a52bfb0 was not measured (runs/reset_entry.rst); route-11's stages to the detailed route took 1 h 0 min and the ECO stage 42 min at 8 threads, and the largest process took 17.4 GB. Releases 1.1 and 1.0 are rebuilt the same way from `git checkout d7c7ab1` and `git checkout f801441`.
 
 seymouria-dpd is the iterative learning predistortion engine of a coherent
 transmitter DSP. It streams a 1,024-sample drive frame per tributary (XI,
@@ -25,28 +25,11 @@ routed-picture`).
 
 ## Release 1.2
 
-In release 1.1, `cfg_in_ready`, `cfg_out_valid` and `drv_valid` came from
-registers that the synchronous reset clears, so each fell one edge after
-the synchronized core reset rose. A beat presented in the cycle before the
-third core_clk edge after `core_rst_n` fell still moved, into a decoder or
-drive unit already in reset, and a request was lost. Each of the three
-outputs is now masked with the synchronized reset (`rtl/dpd_packet.sv`,
-`rtl/dpd_drive.sv`, commit 837469d), so the ports are low from the second
-edge that samples the pin low. The bench judges the three ports from that
-edge on and has a reset-entry case in its resets run, which fails on the
-RTL of 1.1 and passes on 1.2 (runs/reset_entry.rst). The interface
-specification (Resets) states the latency.
-
-The RTL change needs a new layout. Route-11 comes from the flow of 1.1 with
-one addition found on it: the ECO stage ends with a third session that
-sizes cells only, on the extracted parasitics of the routed database
-(`flow/eco.tcl`, MODE=setup). The func session's slew repair had put BUFx2
-wire buffers on nets that it timed without wires, and after routing one of
-them left func setup at -12.9 ps at SS and two others left pins over the
-slew limit. The setup session sized those two drivers up and swapped three
-cells to SLVT. The crossing entry for the chains that end on cap_clk flops
-names route-11's tail flops, and the four-state reset check's bad case
-follows the renamed register.
+Release 1.2 masks `cfg_in_ready`, `cfg_out_valid` and `drv_valid` with the
+synchronized core reset (commit 837469d), so that no handshake port accepts
+a transfer while the logic behind it is in reset, and its layout, route-11,
+is new from synthesis on. doc/release.rst gives what changed and what was
+run, and runs/reset_entry.rst the reset-entry case and the build of route-11.
 
 | figure | 1.1 (route-10) | 1.2 (route-11) | run, commit |
 |---|---|---|---|
@@ -64,20 +47,8 @@ follows the renamed register.
 | worst signal slew, SS (limit 320 ps) | 244.8 ps | 300.7 ps | signoff-release-11, a52bfb0 |
 | scan_out transition at the pin, SS, 10 fF | 48.8 ps (worst functional output 184.7 ps) | 49.2 ps (worst functional output 212.4 ps) | make check-views on route-11, 689be73 |
 
-Figures that got worse, each within its limit:
-
-- The worst signal slew (300.7 ps at SS) is on one of the two nets whose
-  BUFx2 drivers the setup session sized up to BUFx4 (`_70952_/C2`, 367.1
-  ps before). Its wire, not its driver, sets the rest.
-- Shift hold at FF, +3.0 ps (`cfg_in_valid` to `u_packet.state[7]`): the
-  net of `cfg_in_valid` has under 110 ps of func setup at SS, so the guard
-  of the ECO's shift session keeps it out of the hold repair (design review
-  R11-3), which left that endpoint at +3.7 ps in the flow's timing
-  (RSZ-0064, not every hold check within the 12 ps margin).
-- Port register skew, 16.3 ps against the limit of 47.05, follows the new
-  placement and tree.
-- The core_clk insertion rose by 6 ps at SS, to 340.8 ps against the
-  limit of 350.
+Figures that got worse stay within their limits; doc/release.rst (Targets)
+names them.
 
 Scripts that served release 1.1 and that route-11 does not need stay in the
 tree and outside the build and CI: `make gate` and `scripts/compare_tree.tcl`
@@ -128,7 +99,7 @@ The tables of releases 1.0 and 1.1 are in doc/release.rst.
 | equivalence, crossings | pass | equiv, rtl, crossings pass | signoff-release-11, a52bfb0 |
 | iteration time | at most 32,000 core cycles at fourfold averaging | 27,201 (bench_iteration_cycles) | signoff-release-11, a52bfb0 |
 | testbench, coverage, mutants | pass, 90% lines and branches, sign-off bars | bench 17 of 17 (the reset-entry case among them); lines 97.2%, branches 96.2%; mutants 29 of 30 and 17 of 20 in control logic; gate-level runs 24 of 24 items | signoff-release-11, a52bfb0 |
-| reset entry | no port accepts a transfer while the logic behind it is in reset | cfg_in_ready, cfg_out_valid and drv_valid low from the second edge that samples core_rst_n low; bench resets runs pass, and fail on the RTL of 1.1 | signoff-release-11, a52bfb0; runs/reset_entry.rst |
+| reset entry | no port accepts a transfer while the logic behind it is in reset | cfg_in_ready, cfg_out_valid and drv_valid masked with the synchronized core reset (latency: interface specification, Resets); bench resets runs pass, and fail on the RTL of 1.1 | signoff-release-11, a52bfb0; runs/reset_entry.rst |
 | scan | 16 chains over every flop, shift on the final netlist | 16 chains of 502 to 503 flops (8,043), ordered by leaf buffer; shift simulation passes on the final netlist | make signoff-scan-shift on route-11, 689be73 |
 | four-state reset | no control output unknown after reset | passes; its bad cases fail | make signoff-xcheck on route-11, 689be73 |
 | hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC of both modes | built and committed in `handoff/` (Liberty as late and early libraries); LEF check passes (notch free); timing model matches setup, hold, clock-to-output, insertion and the capture lanes within 0.00 ps at SS and FF; rebuilt check holds the committed views equal to the built ones | make check-views on route-11, 689be73; signoff-release-11 |
@@ -147,7 +118,7 @@ integration notes.
 | `tests/` | model tests, generated bench vectors, four-state reset testbench, bad inputs for the project's own checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, scan, power grid, placement, stitch, clock tree, shift-mode hold, routing, ECO, fill, GDS, hand-off views and pictures |
-| `scripts/` | the project's own checks: floorplan and scan targets, placement targets (utilization over the L, SLVT share), clock and capture-lane report, LEF and timing-model checks, output port slew, clock tree comparison, four-state reset, scan shift; the hold-buffer cause table and class counts, the hand-off manifest, the pin table, the scan chain table and the shift-mode power estimate |
+| `scripts/` | the project's own checks: floorplan and scan targets, placement targets (utilization over the L, SLVT share), clock and capture-lane report, LEF and timing-model checks, output port slew, clock tree comparison, four-state reset, scan shift; the hold-buffer cause table and class counts, the hand-off manifest, the pin table, the scan chain table and the shift-mode power estimate; the burst sweep of the capture unit and the crossing delays of the routed layout |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | design plan, interface specification, verification plan, constraints, floorplan, power, integration notes, design review |
 | `runs/` | run tables and records, the layout pictures, `signoff.csv` |
@@ -176,6 +147,7 @@ for by a project script.
 | `make gate REFERENCE=<release 1.0 build>` | the gate before routing of release 1.1, run at 82e2fdc: the clock tree against release 1.0's cell for cell, the scan shift simulation of the shift-hold netlist, and the hold cells by class |
 | `make hold-classes` | the hold cells of the final layout by class of path, stage and cell |
 | `make shift-power` | the shift-mode power estimate on assumed activity |
+| `make capture-burst`, `make crossing-delays` | the burst sweep of the capture unit behind the burst figure of the interface specification (Capture lanes), with its bad input; the data delays into the lane FIFOs' pointer synchronizers of the final layout at SS and FF (runs/capture_burst.rst) |
 | `make model-load` | the timing models against the flat block with 2 fF and 30 fF on every output (a study, printed and not judged) |
 | `python3 model/make_cases.py` | regenerates the bench vectors |
 
