@@ -230,11 +230,11 @@ begins while cap_clk runs at 500 MHz is absorbed at every phase if it brings
 at most 4 pairs more than the core side drains in the same time (one pair
 every two core cycles). The other four of the eight entries cover the pairs
 that each side sees late through the two-stage pointer synchronizers. The
-figure is the burst sweep's (runs/capture_burst.rst). If a FIFO is full
-when a pair arrives, the lanes stop pushing and the capture cannot
-complete, so the run ends by the timeout, with SHORT_LANES 0 and no abort
-counted. Words of the capture accumulator beyond the last sample taken keep
-their earlier contents.
+figure comes from the burst sweep of the capture unit
+(runs/capture_burst.rst). If a FIFO is full when a pair arrives, the lanes
+stop pushing and the capture cannot complete, so the run ends by the
+timeout, with SHORT_LANES 0 and no abort counted. Words of the capture
+accumulator beyond the last sample taken keep their earlier contents.
 
 Packets
 -------
