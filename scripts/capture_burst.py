@@ -1,23 +1,5 @@
 #!/usr/bin/env python3
-"""Burst sweep of the capture unit, the source of the interface specification's
-burst figure (Capture lanes).
-
-Runs scripts/capture_burst_tb.sv on the RTL of dpd_capture with its four lane
-FIFOs in Icarus, once per burst frequency, burst size and phase, and writes a
-table of outcomes. The phase is the start of cap_clk after core_clk, on a grid
-over one core_clk period; a run is absorbed, an overflow, or an error (see the
-bench). The largest excess that was absorbed at every phase and the smallest
-excess that overflowed at some phase are printed at the end.
-
-Exit status 0 only when every run ended absorbed or overflow and the table is
-complete. Usage: capture_burst.py OUT.rst [--steps N] [--jobs N] [--avg N]
-[--write-ns NS --read-ns NS] [--bad]. With the two delays the bench runs on
-scripts/capture_burst_dff.sv instead of the project's flop model, which
-delays the input of each pointer synchronizer by the figure given: the routed
-path from the pointer register, so that a layout's crossing delays can be
-tried on the RTL. --bad is the bad input: every run has a valid gap at pair
-800, so every run ends error and the script must fail.
-"""
+"""Burst sweep of the capture unit over burst clocks, sizes and phases."""
 
 import argparse
 import concurrent.futures
@@ -31,8 +13,7 @@ import tempfile
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CORE_PERIOD_NS = 16.0 / 17.0
 DRAIN_NS = 2.0 * CORE_PERIOD_NS
-# Burst periods (ns) and the burst sizes tried at each, chosen so that the
-# excess runs from about 3 to about 5.5 pairs.
+# BURST CLOCKS
 PERIODS_NS = [1.6, 1.25, 1.0, 0.8, 2.0 / 3.0, 0.5]
 RESULT = re.compile(
     r"^RESULT fast=(\S+) pairs=(\d+) after=(\d+) offset=(\S+) avg=(\d) excess=(\S+) "
@@ -44,6 +25,7 @@ def fail(message):
     sys.exit(1)
 
 
+# Sizes from about 3 to about 5.5 pairs of excess at each burst clock
 def sizes(period):
     per_pair = 1.0 - period / DRAIN_NS
     low = int(3.0 / per_pair)
@@ -80,10 +62,11 @@ def main():
     parser.add_argument("--after", type=int, default=1600)
     parser.add_argument("--write-ns", type=float, help="delay into each write pointer synchronizer")
     parser.add_argument("--read-ns", type=float, help="delay into each read pointer synchronizer")
-    parser.add_argument("--bad", action="store_true", help="a valid gap in every run")
+    parser.add_argument("--bad", action="store_true", help="bad input: a valid gap in every run, which must fail")
     args = parser.parse_args()
     if (args.write_ns is None) != (args.read_ns is None):
         fail("give both --write-ns and --read-ns or neither")
+    # The delayed flop model stands in for the project's at every synchronizer.
     delays = None if args.write_ns is None else (args.write_ns, args.read_ns)
     model = "tb/models/DFFHQNx1_ASAP7_75t_L.sv" if delays is None else "scripts/capture_burst_dff.sv"
 
@@ -144,7 +127,8 @@ def main():
         rows.append((period, pairs, entry))
         if entry["overflow"] > 0:
             unsafe = entry["excess"] if unsafe is None else min(unsafe, entry["excess"])
-    # The safe figure is the largest excess below every size that overflowed.
+    # The safe figure is the largest excess below every size that overflowed,
+    # since a larger burst at a slower clock may still be absorbed.
     for period, pairs, entry in rows:
         if entry["overflow"] == 0 and entry["error"] == 0 and (unsafe is None or entry["excess"] < unsafe):
             safe = entry["excess"] if safe is None else max(safe, entry["excess"])

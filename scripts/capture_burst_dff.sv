@@ -1,10 +1,4 @@
-// Simulation model of the kit's rising-edge flop with inverted output, for
-// the burst sweep (scripts/capture_burst.py --delays). It samples D after a
-// transport delay that stands for the routed path into a synchronizer: the
-// plusarg +write_ns=<ns> for the flops of a write pointer synchronizer (into
-// core_clk), +read_ns=<ns> for those of a read pointer synchronizer (into
-// cap_clk), and none for the other flops. A delay below one period of the
-// sampling clock moves only the first stage's sampling.
+// Kit flop model with a delayed input, for the burst sweep.
 module DFFHQNx1_ASAP7_75t_L (
   output logic QN,
   input  logic D,
@@ -13,6 +7,10 @@ module DFFHQNx1_ASAP7_75t_L (
 
   real  delay_ns = 0.0;
   logic late = 1'b0;
+
+  // The delay stands for the routed path into a pointer synchronizer, so
+  // only those flops take one (+write_ns into core_clk, +read_ns into
+  // cap_clk). It must stay below a period of the sampling clock.
 
   initial begin
     string path;

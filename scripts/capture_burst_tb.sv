@@ -1,21 +1,6 @@
 `timescale 1ns/1fs
 
-// One capture of the capture unit (dpd_capture with its four lane FIFOs) at
-// the nominal clocks, with one burst of a faster cap_clk in mid-capture.
-// scripts/capture_burst.py runs it over burst sizes and phases and writes the
-// table of the interface specification's burst figure.
-//
-// Plusargs: +fast=<ns> period of the burst, +pairs=<n> cap_clk periods of the
-// burst, +after=<n> pairs pushed before it, +offset=<ns> start of cap_clk
-// after core_clk, +avg=<0..3> AVG_LOG2, +drop=<n> a valid gap (bad input).
-//
-// One line "RESULT ..." ends every run:
-//   absorbed: done with result 000 after every pair of the capture was
-//             popped, and no push found a FIFO full;
-//   overflow: a push found a FIFO full, the lanes stopped and no done came
-//             before the time-out, as the specification describes;
-//   error:    anything else (done with another result, a wrong pair count,
-//             or a time-out without an overflow).
+// One capture of the capture unit with a burst of a faster cap_clk.
 module capture_burst_tb;
 
   localparam real CORE_HALF_NS = 8.0 / 17.0;   // 1.0625 GHz
@@ -73,8 +58,8 @@ module capture_burst_tb;
   real period_ns = SLOW_NS;
 
   // The period is chosen at each rising edge for the cycle that it begins.
-  // The burst starts at the first rising edge after the pair numbered
-  // burst_after was pushed and lasts burst_pairs cap_clk periods.
+  // The burst starts at the first rising edge after pair burst_after was
+  // pushed and lasts burst_pairs periods of fast_ns.
   initial begin
     void'($value$plusargs("fast=%f", fast_ns));
     void'($value$plusargs("pairs=%d", burst_pairs));
@@ -165,6 +150,8 @@ module capture_burst_tb;
       end
     join_any
     disable fork;
+    // An overflow must end as the specification says, with the lanes
+    // stopped and no done. Any other ending is an error of the run.
     burst_ns = burst_pairs * fast_ns;
     excess = burst_pairs - burst_ns / (4.0 * CORE_HALF_NS);
     if (done === 1'b1 && result === 3'b000 && pops == expected && !overflow && burst_left == 0)

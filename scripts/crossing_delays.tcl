@@ -1,16 +1,3 @@
-# Data delays into the lane FIFOs' pointer synchronizers of a routed layout,
-# for the burst sweep (scripts/capture_burst.py --write-ns --read-ns). One
-# corner per session. For each direction it takes the path delay of the
-# max-delay check on every synchronizer input (clock latency ignored, as the
-# constraint is written) and prints the largest:
-#   CROSSING <corner> write|read <inputs> <largest ps> <endpoint>
-# and the largest round trip over the lanes (see ROUND TRIP below):
-#   ROUNDTRIP <corner> <ps>
-# It fails on a direction without its 16 inputs, on an input with no path or
-# more than one, on a path that does not start at a flop output, and on one
-# with no positive arrival
-# at its clock pin below the endpoint's. Usage: CORNER=ss|ff openroad -no_init -exit
-# scripts/crossing_delays.tcl (DB and SPEF as in the capture report).
 source [file dirname [info script]]/../flow/kit.tcl
 
 set top seymouria_dpd
@@ -36,6 +23,7 @@ if {[catch {
   exit 1
 }
 
+# SYNCHRONIZER INPUTS
 set failures 0
 foreach {direction kind} {write write_pointer_sync read read_pointer_sync} {
   set inputs [get_pins *$kind.stage_flop?0?.flop/D]
@@ -56,8 +44,8 @@ foreach {direction kind} {write write_pointer_sync read read_pointer_sync} {
     }
     set path [lindex $paths 0]
     set points [get_property $path points]
-    # The delay runs from the pointer flop's clock pin, as the constraint
-    # ignores clock latency: the endpoint's arrival less that pin's.
+    # Measure from the pointer flop's clock pin, because the max-delay
+    # constraint ignores clock latency.
     set start [get_full_name [get_property $path startpoint]]
     set clock_pins [get_pins [regsub {/QN$} $start /CLK]]
     if {![string match */QN $start] || [llength $clock_pins] != 1} {
@@ -75,8 +63,7 @@ foreach {direction kind} {write write_pointer_sync read read_pointer_sync} {
       puts [format "PATH %s %s %.2f slack %.2f from %s" $direction [get_full_name $pin] $delay \
         [get_property $path slack] [get_full_name [get_property $path startpoint]]]
     }
-    # The delay as the synchronizer sees it: the arrival against its own
-    # clock pin, both clocks' latencies counted.
+    # Against the synchronizer's own clock pin, for the round trip below
     set sample [get_property [get_pins [regsub {/D$} [get_full_name $pin] /CLK]] arrival_max_rise]
     set seen [expr {[get_property [lindex $points end] arrival] - $sample}]
     regexp {gen_lane\[([0-3])\]} [get_full_name $pin] -> lane
@@ -91,11 +78,9 @@ foreach {direction kind} {write write_pointer_sync read read_pointer_sync} {
   puts [format "CROSSING %s %s %d %.2f %s" $corner $direction $count $largest $worst]
 }
 # ROUND TRIP
-# A pointer goes out and its answer comes back: per lane, the largest write
-# delay and the largest read delay as the synchronizers see them. Their sum
-# is the round trip less the RTL's; the clocks' latencies cancel in it, and
-# what is left of them is the skew within each clock between the pointer
-# flops and the synchronizer flops.
+# Per lane, the largest write delay plus the largest read delay, each taken
+# against the synchronizer's clock. The clock latencies cancel in the sum
+# except for the skew within each clock.
 set round_trip -1e9
 foreach lane {0 1 2 3} {
   if {![info exists seen_largest(write,$lane)] || ![info exists seen_largest(read,$lane)]} {
