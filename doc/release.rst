@@ -83,7 +83,9 @@ The interface specification (Capture lanes) gives at most 4 pairs, no
 longer 5, as the burst that the lane FIFOs absorb; the burst sweep of the
 capture unit (runs/capture_burst.rst) overflowed from 4.52 pairs on the RTL
 and from 4.35 with route-11's crossing delays at SS. The design and the
-layout of release 1.2 are unchanged.
+layout of release 1.2 are unchanged. A CI dry run of a8b8b98 in a fresh
+clone with an empty HOME (``bash .ci/run``) ended ``8 passed, 0 failed`` in
+24 min 7 s.
 
 Release 1.1
 ===========
